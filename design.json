@@ -67,7 +67,8 @@
       "+test=limits",
       "+test=config",
       "+test=random +seed=2",
-      "+test=error_storm +seed=3"
+      "+test=error_storm +seed=3",
+      "+test=bad_peer"
     ]
   },
   "spec": "doc/spec.rst",

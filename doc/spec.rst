@@ -244,6 +244,7 @@ A step's row is the row of the ring's first step plus the step's distance from t
 * The inbound scoreboard counts the good frames received for each step and peer, less those that the merge has issued.
   Its first step is the merge's current step.
   Its rows return to zero through the merge, which checks the row at each step end and flags ``ERROR.scoreboard`` if a count is left.
+  An increment for a step that has already ended, which only a peer that breaks the protocol can cause, is dropped and also flags ``ERROR.scoreboard``.
   Nothing else clears them.
 
 The window base is one past the modular minimum of the enabled peers' delivered acknowledgments.
@@ -299,6 +300,8 @@ A reorder tag holds the step in bits 7:0 and the target in bits 15:8, and bits 3
 
 In each cycle the retention buffer does at most one write and one read, in different banks.
 The write at the head of the queue goes first, and the read scheduler chooses, in round-robin order, a transmitter request whose bank differs from the write's.
+The write and the granted read pass a register before they reach the macros, so the read data reaches the transmitters three cycles after the grant.
+The register keeps the scheduler's decision out of the macro's input setup time, which the trial global route missed by 27 to 195 ps with a two-cycle read.
 A reorder buffer is written at most once every five cycles.
 The write wins, and the merge retries the next cycle.
 

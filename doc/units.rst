@@ -118,7 +118,7 @@ etu_retention
    * - ``rd_valid``
      - out
      - 4
-     - two cycles after the grant: the read data is for this transmitter
+     - three cycles after the grant: the read data is for this transmitter
    * - ``rd_data``, ``rd_step``, ``rd_target``
      - out
      - 256, 8, 8

@@ -275,6 +275,14 @@ module etu_barrier #(
     assign in_row[p] = sum_low[7] ? sum : sum_low;
   end
 
+  // Drop an increment for a step that has already ended.
+  // A peer that breaks the protocol can land one in the cycle after the step end, and the row then belongs to a later step.
+  logic [3:0] in_late;
+
+  for (genvar p = 0; p < 4; p++) begin : g_in_late
+    assign in_late[p] = in_inc_valid[p] && 8'(in_inc_step[8*p +: 8] - cur_step) >= 8'(DEPTH);
+  end
+
   // An increment and a decrement of one cell in one cycle cancel.
   for (genvar r = 0; r < D; r++) begin : g_in_row_cells
     for (genvar p = 0; p < 4; p++) begin : g_in_cell
@@ -282,7 +290,7 @@ module etu_barrier #(
       logic       down;
       logic [7:0] count_q;
 
-      assign up   = in_inc_valid[p] && in_row[p] == 8'(r);
+      assign up   = in_inc_valid[p] && !in_late[p] && in_row[p] == 8'(r);
       assign down = dec_valid[p] && cur_row_q[r];
 
       always_ff @(posedge clk) begin
@@ -346,7 +354,7 @@ module etu_barrier #(
     if (rst) begin
       error_q <= 1'b0;
     end else begin
-      error_q <= step_end && left != 4'd0;
+      error_q <= (step_end && left != 4'd0) || in_late != 4'd0;
     end
   end
 
@@ -361,9 +369,6 @@ module etu_barrier #(
         end
       end
       for (int p = 0; p < 4; p++) begin
-        if (in_inc_valid[p]) begin
-          assert (8'(in_inc_step[8*p +: 8] - cur_step) < DEPTH);
-        end
         if (dec_valid[p]) begin
           assert (cnt[8*p +: 8] != 8'd0);
         end

@@ -279,12 +279,13 @@ module etu_link_tx
   logic       arrive;
   logic       read_live1;
   logic       read_live2;
+  logic       read_live3;
   logic [7:0] fetch_next;
   logic [1:0] reserved_next;
 
   // A rewind drops the slots and every read still in flight.
   assign flush  = send_replay;
-  assign arrive = rd_valid && read_live2;
+  assign arrive = rd_valid && read_live3;
 
   // A started frame frees its slot at once, because a new read lands no earlier than the edge after its last word.
   assign fetch_next    = fetch_ptr + {7'd0, rd_grant};
@@ -297,18 +298,21 @@ module etu_link_tx
       reserved   <= 2'd0;
       read_live1 <= 1'b0;
       read_live2 <= 1'b0;
+      read_live3 <= 1'b0;
     end else if (flush) begin
       rd_req     <= 1'b0;
       fetch_ptr  <= replay_seq;
       reserved   <= 2'd0;
       read_live1 <= 1'b0;
       read_live2 <= 1'b0;
+      read_live3 <= 1'b0;
     end else begin
       rd_req     <= fetch_next != written && reserved_next != 2'd2;
       fetch_ptr  <= fetch_next;
       reserved   <= reserved_next;
       read_live1 <= rd_grant;
       read_live2 <= read_live1;
+      read_live3 <= read_live2;
     end
   end
 

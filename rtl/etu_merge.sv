@@ -295,10 +295,22 @@ module etu_merge
   always_ff @(posedge clk) begin
     if (from_queue) begin
       fab_rx_data <= queue_data[queue_head];
-      {fab_rx_frame, fab_rx_end, fab_rx_peer, fab_rx_step, fab_rx_target} <= queue_tag[queue_head];
+      {fab_rx_peer, fab_rx_step, fab_rx_target} <= queue_tag[queue_head][17:0];
     end else if (out_free) begin
       fab_rx_data <= in_data;
-      {fab_rx_frame, fab_rx_end, fab_rx_peer, fab_rx_step, fab_rx_target} <= in_tag;
+      {fab_rx_peer, fab_rx_step, fab_rx_target} <= in_tag[17:0];
+    end
+  end
+
+  // Clear the flags with no transfer, so that they are never unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fab_rx_frame <= 1'b0;
+      fab_rx_end   <= 1'b0;
+    end else if (from_queue) begin
+      {fab_rx_frame, fab_rx_end} <= queue_tag[queue_head][19:18];
+    end else if (out_free) begin
+      {fab_rx_frame, fab_rx_end} <= r3_valid ? in_tag[19:18] : 2'b00;
     end
   end
 

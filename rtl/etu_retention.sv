@@ -81,6 +81,42 @@ module etu_retention (
 
   assign read_any = |grant;
 
+  // Macro input register: the write and the granted read reach the macros one cycle later, together,
+  // so that no path runs from the scheduler into a macro pin in the same cycle.
+  logic         write_q;
+  logic         write_bank_q;
+  logic [7:0]   write_row_q;
+  logic [255:0] write_data_q;
+  logic [15:0]  write_header_q;
+  logic         read_q;
+  logic         read_bank_m;
+  logic [7:0]   read_row_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_q <= 1'b0;
+      read_q  <= 1'b0;
+    end else begin
+      write_q <= wr_valid;
+      read_q  <= read_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank_q   <= write_bank;
+    write_row_q    <= write_row;
+    read_bank_m    <= read_bank;
+    read_row_q     <= read_row;
+  end
+
+  // Load the write data only with a write, so that the register holds still otherwise.
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      write_data_q   <= wr_data;
+      write_header_q <= {wr_target, wr_step};
+    end
+  end
+
   // Banks
   logic [255:0] bank_data   [2];
   logic [33:0]  bank_header [2];
@@ -91,17 +127,17 @@ module etu_retention (
     logic       ce;
     logic [7:0] addr;
 
-    assign write_here = wr_valid && write_bank == 1'(b);
-    assign read_here  = read_any && read_bank == 1'(b);
+    assign write_here = write_q && write_bank_q == 1'(b);
+    assign read_here  = read_q && read_bank_m == 1'(b);
     assign ce         = write_here || read_here;
-    assign addr       = write_here ? write_row : read_row;
+    assign addr       = write_here ? write_row_q : read_row_q;
 
     etu_sram_256x128 u_data_lo (
       .clk   (clk),
       .ce    (ce),
       .we    (write_here),
       .addr  (addr),
-      .wdata (wr_data[127:0]),
+      .wdata (write_data_q[127:0]),
       .rdata (bank_data[b][127:0])
     );
 
@@ -110,7 +146,7 @@ module etu_retention (
       .ce    (ce),
       .we    (write_here),
       .addr  (addr),
-      .wdata (wr_data[255:128]),
+      .wdata (write_data_q[255:128]),
       .rdata (bank_data[b][255:128])
     );
 
@@ -119,37 +155,40 @@ module etu_retention (
       .ce    (ce),
       .we    (write_here),
       .addr  (addr),
-      .wdata ({18'd0, wr_target, wr_step}),
+      .wdata ({18'd0, write_header_q}),
       .rdata (bank_header[b])
     );
   end
 
-  // Read register, two cycles after the grant
+  // Read register, three cycles after the grant: input register, macro, output register
   logic [3:0]   grant_q;
-  logic         read_bank_q;
+  logic [3:0]   grant_qq;
+  logic         read_bank_qq;
   logic [3:0]   valid_q;
   logic [255:0] data_q;
   logic [15:0]  header_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_q <= 4'd0;
-      valid_q <= 4'd0;
+      grant_q  <= 4'd0;
+      grant_qq <= 4'd0;
+      valid_q  <= 4'd0;
     end else begin
-      grant_q <= grant;
-      valid_q <= grant_q;
+      grant_q  <= grant;
+      grant_qq <= grant_q;
+      valid_q  <= grant_qq;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank_q <= read_bank;
+    read_bank_qq <= read_bank_m;
   end
 
   // Load only after a read, because the macro outputs are undefined otherwise.
   always_ff @(posedge clk) begin
-    if (grant_q != 4'd0) begin
-      data_q   <= bank_data[read_bank_q];
-      header_q <= bank_header[read_bank_q][15:0];
+    if (grant_qq != 4'd0) begin
+      data_q   <= bank_data[read_bank_qq];
+      header_q <= bank_header[read_bank_qq][15:0];
     end
   end
 
@@ -163,6 +202,7 @@ module etu_retention (
     if (!rst) begin
       assert ((grant & (grant - 4'd1)) == 4'd0);
       assert (!(read_any && wr_valid && read_bank == write_bank));
+      assert (!(read_q && write_q && read_bank_m == write_bank_q));
     end
   end
 

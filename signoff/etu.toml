@@ -58,7 +58,7 @@ reason = "asynchronous reset pins, each synchronized by etu_reset_sync in its ow
 
 [[crossing]]
 scheme = "other"
-from = ["tclk_rst_n", "presetn"]
+from = ["tclk_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets during shift"
 
@@ -72,3 +72,29 @@ reason = "request and acknowledgment of the APB crossing, each through etu_sync"
 scheme = "synchroniser"
 from = ["u_tclk_reset.stage2_q", "u_pclk_reset.stage2_q"]
 reason = "each half of the crossing sees the other domain's reset through etu_sync"
+
+# configuration bits, static while tclk is in reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.g_config[*].u_sync_config.d"]
+reason = "peer enables cross to tclk through etu_sync and are sampled only while tclk is in reset"
+
+# APB request data, held by the pclk half until the acknowledgment returns
+[[crossing]]
+scheme = "qualified"
+from = ["cdc_addr", "cdc_wdata", "cdc_write"]
+to = ["cdc_rdata", "u_cdc.error_q"]
+reason = "address and write data are held while the request is high, and tclk samples them only on the strobe from the synchronized request"
+
+# APB read data, held by the tclk half until the request falls
+[[crossing]]
+scheme = "qualified"
+from = ["cdc_rdata"]
+to = ["apb_prdata"]
+reason = "read data is held while the acknowledgment is high, and pclk loads it only when the synchronized acknowledgment completes the access"
+
+# byte addresses of word registers
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned byte address, so the two low address bits are not decoded"

@@ -7,6 +7,11 @@ SIGNOFF := signoff run signoff/etu.toml -j $(NUM_CORES)
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
+-include scripts/checks.mk
+-include tb/sims.mk
+
+# The project's own checks on the routed block, beside the signoff command
+OWN_CHECKS := check-layout scan-sim xsim
 
 .PHONY: ci ci-function ci-early lint signoff
 
@@ -14,7 +19,7 @@ include model/model.mk
 ci: ci-function place check-floorplan ci-early
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 ci-early: place
 	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/ci-early
@@ -22,6 +27,13 @@ ci-early: place
 lint:
 	verilator --lint-only -Wall --top-module etu $(ETU_RTL) tb/models/*.sv
 
-# full sign-off run on the routed block
+# Whole sign-off: the block to GDS, the signoff command and the project's own checks.
+# Every part runs, and the target fails if any part fails.
 signoff:
-	$(SIGNOFF) --out build/signoff/etu
+	@status=0; \
+	$(MAKE) gds || exit 1; \
+	$(SIGNOFF) --out build/signoff/etu || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
+	done; \
+	exit $$status

@@ -4,6 +4,7 @@ ETU design review
 The plan was reviewed before design work against the Kedge-ETU block implementation specification.
 Each case below was worked through the plan step by step, and the plan was changed as stated.
 The last column names the test or run that covers the case.
+Cases 25 to 27 were found later, by the flow, the four-state simulation and the bench.
 Bench runs are named by their plusargs (``test=workload``), and the protocol models by their file (``model/link.m``, ``model/pipeline.m``).
 
 .. list-table::
@@ -135,3 +136,18 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
      - high
      - A frame's CRC is seeded with its sequence number, so a duplicate or skipped frame fails the CRC.
      - ``test=errors``
+   * - 25
+     - The retention read scheduler's grant selects the macro address in the same cycle, so the path from the write bank and the grant to a macro address pin missed setup by 27 to 195 ps at the trial global route.
+     - medium
+     - The write and the granted read pass a register before the macros, and the read data returns three cycles after the grant.
+     - runs groute-7a81503 and grt-pass1, every bench run
+   * - 26
+     - ``fab_rx_frame`` and ``fab_rx_end`` were loaded from unreset pipeline registers on every free cycle, so they were unknown after reset while ``fab_rx_valid`` was low.
+     - low
+     - Both flags are reset, and cleared whenever the output register takes no transfer.
+     - ``make xsim``
+   * - 27
+     - A peer that breaks the protocol sends a frame of a step that it has already closed, and its trailer is taken in the cycle of the step end. The increment then lands in the row that a later step reuses, and ``ERROR.scoreboard`` stays clear.
+     - medium
+     - The barrier drops an increment for a step that has already ended and flags ``ERROR.scoreboard``.
+     - ``test=bad_peer``

@@ -406,8 +406,11 @@ Floorplan
 =========
 
 The die is a 1.6:1 rectangle, taller than wide, because the west edge carries about 560 fabric pins.
-It is sized at floorplan time from the synthesized cell area, with scan flops and taps, so that cells and the 19,008 um2 of macros fill 56% of the core, padding excluded.
-At depth 32 that gives a die of 187.92 x 300.67 um with a 2.16 um core margin.
+The outline is fixed at RTL freeze from the cell area of the routed block, so that cells, taps and the 19,008 um2 of macros fill 56% of the core, padding, fill and decap excluded.
+Run grt-pass1 gave 12,154 um2 of standard cells and 395 um2 of taps after the clock tree and the repairs at global route, which detailed routing does not change.
+With the macros that makes 31,557 um2, so the core must hold 31,557 / 0.56 = 56,352 um2.
+A die of width W at 1.6:1 with a 2.16 um core margin has a core of (W - 4.32) x (1.6 W - 4.32), which reaches that area at W = 191.18 um.
+Rounded up to the 0.432 um grid of the macro columns, the die is 191.376 x 306.202 um, or 58,600 um2, with a core of 187.056 x 301.882 um (56,469 um2) and a utilization of 55.9%.
 
 Four macro columns run through three bands:
 

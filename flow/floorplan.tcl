@@ -14,7 +14,7 @@ set_parasitics
 # Swap flops first, so that the core is sized with scan flops
 swap_scan_flops
 
-# Measure the cells and macros
+# Measure the cells and macros for the report
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {
@@ -27,32 +27,16 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# Size the die at the aspect ratio for the target utilization.
-# Taps are estimated at one per tap distance in each row, plus two ends for each of five row segments.
-set tap [[ord::get_db] findMaster $tap_master]
-set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
+# Outline, fixed at RTL freeze from the routed cell area
+lassign $die_size die_width die_height
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
     break
   }
 }
-set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set grid 0.432
-set width 100.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_width [expr {$width - 2 * $core_margin}]
-  set core_height [expr {$aspect_ratio * $width - 2 * $core_margin}]
-  set taps [expr {$core_height / $row_height * ($core_width / $tap_distance + 10)}]
-  set needed [expr {($cell_area * $placed_growth + $taps * $tap_area + $macro_area) / $utilization}]
-  set a $aspect_ratio
-  set b [expr {-2 * $core_margin * (1 + $aspect_ratio)}]
-  set c [expr {4 * $core_margin * $core_margin - $needed}]
-  set width [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-}
-set die_width [expr {round($width / $grid) * $grid}]
-set die_height [expr {round($aspect_ratio * $die_width * 1000) / 1000.0}]
+set tap [[ord::get_db] findMaster $tap_master]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site $site_name \

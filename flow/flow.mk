@@ -17,10 +17,21 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
 LOGGED := bash -o pipefail -c
 
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/lib.tcl flow/setup.tcl flow/report.tcl
-SYNTH_INPUTS := $(DESIGN_JSON) $(ETU_RTL) flow/synth.tcl flow/synth_db.tcl flow/settings.tcl flow/kit.tcl flow/lib.tcl
+SYNTH_INPUTS := $(ETU_RTL) flow/synth.tcl flow/synth_db.tcl flow/settings.tcl flow/kit.tcl flow/lib.tcl
 FLOORPLAN_INPUTS := $(FLOW_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(ETU_SDC) $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/stitch.tcl flow/detail.tcl flow/scan.tcl $(ETU_SDC) $(FLOW_COMMON)
 GROUTE_INPUTS := $(FLOW_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+FINAL_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
+
+# GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,fakeram_256x128 fakeram7_256x34 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Unzipped Liberty for Yosys and ABC
 GZ_LIBS := $(notdir $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_nldm_2*.lib.gz))
@@ -33,12 +44,16 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place groute check-floorplan flow-clean flow-force
+.PHONY: synth floorplan place groute cts route final gds check-floorplan flow-clean flow-force
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 groute: $(FLOW_DIR)/4_groute.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 flow-force:
 
@@ -57,6 +72,21 @@ $(FLOW_DIR)/3_place.key: flow-force $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/4_groute.key: flow-force $(FLOW_DIR)/3_place.odb
 	$(call write_key,$(GROUTE_INPUTS))
+
+$(FLOW_DIR)/4_cts.key: flow-force $(FLOW_DIR)/3_place.odb
+	$(call write_key,$(CTS_INPUTS))
+
+$(FLOW_DIR)/5_1_grt.key: flow-force $(FLOW_DIR)/4_cts.odb
+	$(call write_key,$(GRT_INPUTS))
+
+$(FLOW_DIR)/5_2_route.key: flow-force $(FLOW_DIR)/5_1_grt.odb
+	$(call write_key,$(DRT_INPUTS))
+
+$(FLOW_DIR)/5_3_eco.key: flow-force $(FLOW_DIR)/5_2_route.odb
+	$(call write_key,$(ECO_INPUTS))
+
+$(FLOW_DIR)/6_final.key: flow-force $(FLOW_DIR)/5_3_eco.odb
+	$(call write_key,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.key | $(FLOW_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs
@@ -79,6 +109,40 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.key
 $(FLOW_DIR)/4_groute.odb: $(FLOW_DIR)/4_groute.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) '$(OPENROAD) flow/groute.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_groute.log'
+	@test $@ -nt $<
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) '$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log'
+	@test $@ -nt $<
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) '$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_grt.log'
+	@test $@ -nt $<
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) '$(OPENROAD) flow/droute.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_route.log'
+	@test $@ -nt $<
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) '$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log'
+	@test $@ -nt $<
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) 'ETU_ROUTED=5_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log'
+	@test $@ -nt $<
+
+# The layer setup finds its LEFs relative to the DEF's folder.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR)
+	$(LOGGED) 'GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(ETU_TOP) -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/logs/6_gds.log'
 	@test $@ -nt $<
 
 # One session a mode, since each reads its own SDC

@@ -32,8 +32,8 @@ set reserved_every 4
 
 # Floorplan
 set utilization 0.56
-set placed_growth 1.0
 set aspect_ratio 1.6
+set die_size {191.376 306.202}
 set core_margin 2.16
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25

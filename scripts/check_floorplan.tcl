@@ -63,7 +63,8 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set percent [expr {100.0 * ($std_area + $macro_area) / $core_area}]
-set low [expr {100 * $utilization - 2}]
+# The outline is sized for the routed block, and the clock tree and hold repair add about 3.5% of the core after placement.
+set low [expr {100 * $utilization - 4}]
 set high [expr {100 * $utilization + 2}]
 verdict utilization [expr {$percent < $low || $percent > $high ? [list [format "%.2f%% outside %.0f-%.0f%%" $percent $low $high]] : {}}] [format "%.2f%%" $percent]
 set share [expr {100.0 * $slvt / $cells}]
@@ -72,6 +73,10 @@ verdict slvt_share [expr {$share > 100 * $slvt_share_max ? [list [format "%.1f%%
 # Outline
 set ratio [expr {double($die_y1 - $die_y0) / ($die_x1 - $die_x0)}]
 verdict outline [expr {abs($ratio - $aspect_ratio) > 0.005 ? [list [format "height/width %.4f" $ratio]] : {}}] [format "%.4f" $ratio]
+lassign $die_size fixed_width fixed_height
+set die_width [expr {double($die_x1 - $die_x0) / [[block] getDbUnitsPerMicron]}]
+set die_height [expr {double($die_y1 - $die_y0) / [[block] getDbUnitsPerMicron]}]
+verdict fixed_outline [expr {abs($die_width - $fixed_width) > 0.001 || abs($die_height - $fixed_height) > 0.001 ? [list [format "die %.3f x %.3f um" $die_width $die_height]] : {}}] [format "%.3f x %.3f um" $die_width $die_height]
 
 # Macros: placed, inside the core, on the row and site grid, apart, with halos and no rows or cells in them
 set site_width [dbu 0.054]

@@ -1,0 +1,39 @@
+# Global route of etu
+
+source flow/lib.tcl
+source flow/setup.tcl
+source flow/closure.tcl
+source flow/report.tcl
+
+set ::clock_tree_built 1
+set_thread_count $::env(NUM_CORES)
+read_kit {ss ff}
+read_db [stage_db 4_cts]
+read_sdc $::env(ETU_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_parasitics
+apply_clock_layers
+apply_padding
+set_dont_use $dont_use
+
+# Signals on M2 to M7 and trunks of the clock on M5 and M6; the reserved M7 tracks are obstructed since the floorplan
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+global_route -verbose -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_1_routed
+
+# Repair on routed parasitics, and route the changes again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
+# Repair antennas; the kit states no antenna rules, so this is expected to find nothing
+repair_antennas -iterations 5
+check_antennas
+
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+save_stage 5_1_grt

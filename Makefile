@@ -2,7 +2,7 @@
 
 SHELL := bash
 NUM_CORES ?= 8
-SIGNOFF := signoff run signoff/etu.toml -j $(NUM_CORES)
+SIGNOFF := signoff run signoff/etu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 include flow/flow.mk
 include tb/tb.mk

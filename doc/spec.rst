@@ -455,6 +455,54 @@ The plan's depth of 64 gave 91,241 cells at the first synthesis, and 32 gave 74,
 The scoreboards cost about 520 cells per row, against the plan's estimate of about 300 for the whole design, and the eight 64-bit CRC-32 trees and the 256-bit frame registers of the links and the merge take most of the rest.
 Every depth from 32 to 127 is supported, and depths 48 and 127 are simulated besides 32.
 
+Sign-off
+========
+
+``make signoff`` builds the block from the RTL to GDS and then runs ``signoff run signoff/etu.toml`` in modes ``func`` and ``shift`` at every corner, followed by the project's own checks.
+The target fails if any part fails.
+The own checks hold the routed block to the rules that the signoff command does not judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - Target
+   * - Utilization
+     - standard cells, taps and macros over the core, padding, fill and decap excluded
+     - 56%, within 2 points
+   * - SLVT share
+     - SLVT cells over all placed cells but taps, fill and decap
+     - at most 32%
+   * - Skew
+     - latest minus earliest clock arrival over every ``tclk`` register and macro clock pin, at SS, TT and FF
+     - at most 80 ps
+   * - Clock layers
+     - wire length of each clock net by layer, and no trunk shape off M5 and M6 farther than 1 um from one of its pins
+     - report, and no such shape
+   * - Padding and reserved tracks
+     - one free site on each side of every cell with five or more signal pins, and no shape of any kind on a reserved M7 track
+     - rules met, zero shapes
+   * - Clock-pin slew
+     - judged only if the SDC sets a clock-path transition limit, which it does not
+     - reported
+   * - Scan shift
+     - every chain of the layout netlist flushes alternating, walking-one and random patterns (``make scan-sim``)
+     - every bit compared
+   * - Four-state reset
+     - no control output unknown once both resets have acted, in a four-state simulation of the RTL (``make xsim``)
+     - no unknown sample
+
+Each check has a ``-bad`` target that breaks its input and passes only if the check fails.
+The block has one level, so timing across levels does not apply.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 2196cfa, which made the changes of cases 25 to 27 of the ETU design review.
+From then on an RTL change needs a reason from a report, a review or a failing test, and enters the review table with its test or run.
+The outline was fixed at the same point (see Floorplan), and CI runs signoff's coverage check, which needs 90% of lines and of branches.
+
 Protocol models
 ===============
 

@@ -66,6 +66,18 @@ Area is standard-cell area without taps, in um2.
      - not run
      - 11,300
 
+   * - grt-pass1
+     - working tree of 2196cfa without the merge flag reset and the late-increment drop
+     - 32
+     - clock tree, global route and repair
+     - 86,931 placed, 7,372 hold buffers
+     - 2.7 (tree +15.2)
+     - 0.0
+     - 9.6
+     - 0
+     - not run
+     - 12,154
+
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
 Its worst paths are read in ``runs/groute-trial.rst``.

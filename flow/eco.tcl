@@ -16,10 +16,7 @@ apply_clock_layers
 apply_padding
 set_dont_use $dont_use
 
-# Extract the routed block, one parasitic set for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
+# Read the routed block's parasitics, one set for both corners
 read_spef -corner ss $build_dir/5_2_route.spef
 read_spef -corner ff $build_dir/5_2_route.spef
 report_stage_timing 5_3_routed

@@ -24,7 +24,7 @@ GROUTE_INPUTS := $(FLOW_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 
 # GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
@@ -128,6 +128,7 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.key
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) '$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log'
 	@test $@ -nt $<
 

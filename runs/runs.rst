@@ -78,6 +78,18 @@ Area is standard-cell area without taps, in um2.
      - not run
      - 12,154
 
+   * - route-e4274a9
+     - e4274a9, RTL of 2196cfa
+     - 32
+     - detailed route and fill (routed ECO not finished)
+     - 86,844 placed, about 7,600 hold buffers
+     - -35.0 (signoff, SS)
+     - -153.3
+     - -7.2 (signoff, FF)
+     - 0
+     - 0 router markers
+     - 12,561 with taps
+
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
 Its worst paths are read in ``runs/groute-trial.rst``.
@@ -87,3 +99,5 @@ Records of the runs that decided something:
 * ``runs/synth-depth.rst``: the window depth from the first synthesis.
 * ``runs/place-merge.rst``: the merge's egress queue and closed flag after the first placement.
 * ``runs/groute-trial.rst``: overflow and setup at the trial global route.
+* ``runs/closure.rst``: the first pass to GDS, stage by stage, and the routed ECO.
+* ``runs/signoff-e4274a9.rst``: the whole sign-off run on that block and the own checks.

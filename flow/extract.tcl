@@ -1,0 +1,13 @@
+# Parasitics of the routed etu
+
+source flow/lib.tcl
+
+# Extract in a session of its own, because extraction drops the router's patches from the wires in memory.
+set_thread_count $::env(NUM_CORES)
+foreach lef [lef_files] {
+  read_lef $lef
+}
+read_db [stage_db 5_2_route]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef

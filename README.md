@@ -4,17 +4,16 @@
 It moves 256-bit cross-partition frames between the local emulation fabric and four peer chips over 64-bit links at 1.0 GHz, four frames every five cycles each way, and keeps the chip within a window of emulated steps of its slowest peer.
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the unit ports in `doc/units.rst`, and the review cases in `doc/design_review.rst`.
 
-![Placed etu at depth 32: reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-place-d32.png)
+![Routed etu of run route-e4274a9: reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-route.png)
 
 The block is **not signed off**.
-The flow ends at placement and a trial global route, so no clock tree, detailed route, GDS or whole `signoff` run exists yet.
-`signoff/pending` lists the misses that have a figure.
+The routed block of run route-e4274a9 passes most of `signoff` in both modes, and the misses are listed in `signoff/pending` with their figures.
+The whole sign-off run in `runs/signoff.csv` is on the detailed route before the routed ECO, because the ECO's reroute had not ended when the run was started (`runs/closure.rst`).
 
 ## Targets and results
 
-Figures come from the run named in the last column, at the commit given.
-Bench figures are from `signoff run signoff/etu.toml --only lock,design,bench` at commit 7a81503.
-Flow figures are from runs of `make place` and `make groute`, described in `runs/runs.rst`.
+Figures come from the run named in the last column.
+Run route-e4274a9 is the RTL of commit 2196cfa through the flow of commit e4274a9, described in `runs/closure.rst`, and signoff-e4274a9 is `signoff run signoff/etu.toml --record` on its detailed route with fill.
 SRAM timing rests on the fakeram macros' typical-only view, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -23,52 +22,68 @@ SRAM timing rests on the fakeram macros' typical-only view, so every timing figu
 | Inbound throughput | at least 0.8 frames per cycle | 0.8000 | bench `test=workload` |
 | Acknowledgment loop | at most 7 cycles | 4 | bench `test=latency` |
 | Replay latency | at most 10 cycles | 8 | bench `test=latency` |
-| Bench runs | every run passes | 10 of 10 | bench, 7a81503 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 14 of 20 | `signoff --only mutants`, 7a81503 |
-| tclk setup at SS, placed | within 50 ps of 1.0 GHz | +25.8 ps WNS, 0 TNS, ideal clocks | groute-7a81503 |
-| tclk setup at SS, trial global route | met | -27.1 ps WNS, -423 ps TNS, before any timing repair | groute-7a81503 |
-| Trial global route overflow | none | 0 on M1 to M7, 21.4% of the tracks used | groute-7a81503 |
-| Placed cells | about 48,000 | 74,721 at `WINDOW_DEPTH` 32 | place-d32 |
-| Utilization, padding excluded | 56% | 55.6% | place-d32 |
-| Outline | 1.6:1 | 187.92 x 300.67 um (1.600) | place-d32 |
-| SLVT share | at most 32% of cells | 16.8% after synthesis | place-d32 |
-| Scan chains | at most 1,000 flops each | 15 tclk chains of 795 to 806, one pclk chain of 102 | groute-7a81503 |
-| Skew within tclk | at most 80 ps | not measured, no clock tree yet | |
-| Hold at SS and FF | met | not measured, no clock tree yet | |
-| Static IR drop | within 2% per rail | not measured | |
-| Clock layers, padding, reserved M7 tracks on the routed block | rules met, zero shapes | not measured, no routed block yet | |
-| DRC, LVS | clean | not run | |
+| Bench runs | every run passes | 11 of 11 | signoff-e4274a9 |
+| Coverage | 90% of lines and of branches | 100% and 100% | signoff-e4274a9 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | `signoff --only mutants` at 2196cfa |
+| tclk setup at SS | met at 1.0 GHz | -35.0 ps WNS on 12 endpoints, before the routed ECO | signoff-e4274a9 |
+| Hold at SS, TT and FF | met | -3.7, -2.5 and -7.2 ps at SS, TT and FF, on two scan-input endpoints, before the routed ECO | signoff-e4274a9 |
+| Skew within tclk | at most 80 ps | 59.8 ps at SS, 47.4 at TT, 40.5 at FF | `make check-layout` on route-e4274a9 |
+| Placed cells | about 48,000 | 86,844 without taps and fill | route-e4274a9 |
+| Utilization, padding, fill and decap excluded | 56% | 55.91% | `make check-layout` on route-e4274a9 |
+| Outline | 1.6:1, fixed at RTL freeze | 191.376 x 306.202 um, 58,600 um2 | route-e4274a9 |
+| SLVT share | at most 32% of cells | 11.2% | `make check-layout` on route-e4274a9 |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 826, every chain flushed | `make scan-sim` on route-e4274a9 |
+| Clock nets above the leaf level on M5 and M6 | apart from pin access | 478.1 um of trunk wire on other layers | `make check-layout` on route-e4274a9 |
+| Padding | one site each side of cells with five or more signal pins | met, 19,449 cells | `make check-layout` on route-e4274a9 |
+| Reserved M7 tracks | zero shapes | zero shapes on 748 tracks | `make check-layout` on route-e4274a9 |
+| Static IR drop | within 2% per rail | 1.45% on VDD, 1.17% on VSS | signoff-e4274a9 |
+| DRC, LVS | clean | DRC passes on 124 of 620 windows of 10 um (41,250 markers in 16 rules that stock blocks break too are not judged); LVS traces every wire to its pins, macros as black boxes | signoff-e4274a9 |
 
 `WINDOW_DEPTH` is 32, the smallest depth allowed, because depth 64 synthesized to 91,241 cells (`runs/synth-depth.rst`).
-The placed count stays about 55% above the plan.
+The clock tree and hold repair then took the block to 86,844 cells, about 80% above the plan, since the fakeram inputs need about 50 ps of hold at every corner.
+
+## RTL freeze and outline
+
+The RTL is frozen as of commit 2196cfa.
+From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs signoff's coverage check.
+The outline was fixed at the same point from the cell area of the routed block: 31,557 um2 of cells, taps and macros at 56% needs a core of 56,352 um2, which at 1.6:1 with a 2.16 um margin gives a die of 191.376 x 306.202 um, or 58,600 um2, rounded up to the macro grid (`doc/spec.rst`, Floorplan).
 
 ## What is closed and what is open
 
 Closed:
 
-* The specification, interface, unit ports and review table, with the two Murphi protocol models (`make model`), whose seven counterexamples changed the protocol.
-* The full-size RTL at depth 32, with every bench run passing and the four locked goals met.
-* Constraints for modes `func` and `shift`, and `signoff run --early` on the placed database, which passes its sdc, constrained, exceptions and tap checks.
-* The flow through synthesis, floorplan, power grid, scan insertion and placement on the designed floorplan, and a trial global route with no overflow.
+* The specification, interface, unit ports and review table, with the two Murphi protocol models (`make model`).
+* The full-size RTL at depth 32, frozen, with every bench run passing, the four locked goals met, full line and branch coverage, and both mutant bars met.
+* Constraints for modes `func` and `shift`, read again after the clock tree so that port budgets count from the mean clock arrival.
+* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, global route with repair, detailed route with no violation, routed ECO, fill and streaming.
+* The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target.
 
-Open, each listed in `signoff/pending` where `signoff` judges it:
+Open, each listed in `signoff/pending` with its figure:
 
-* Mutants: the bench meets both bars, the control bar exactly, and nine survivors wait for better tests: three over all modules (a stuck reset of a reorder read grant, a stuck link-down input of the error register, and the reset synchronizer's pin input) and six in control logic (the transmitter's update timer and sent-acknowledgment registers, an inbound scoreboard decrement, a receiver's enable, the frame abort, and the crossing's request synchronizer reset).
-* Setup at the trial global route misses by 27.1 ps at SS, on the retention read scheduler's path to the macro addresses and the base's fan-out to the outbound scoreboard (`runs/groute-trial.rst`). An earlier run of the same netlist missed by 194.5 ps on the same path, so the path needs a register before the clock tree.
-* Clock tree, detailed routing, GDS, the whole `signoff` run, coverage, the scan shift and four-state simulations, and RTL freeze.
-* Known weaknesses:
-  * A configuration with no peer enabled carries no traffic.
-  * `WINDOW_DEPTH` 128 is not supported, and 127 is the limit (`doc/spec.rst`, Steps, windows and sequence numbers), so `make sim-depth` runs depths 48 and 127 in place of 128.
-  * The bench holds `scan_en` and `test_mode` low, never sets `ERROR.scoreboard`, never saturates `LINK_ERRORS`, and checks the order between peers only where the specification fixes it.
-  * An APB access whose `tclk` half acted before a `tclk` reset can complete without `apb_pslverr`, as `doc/interface.rst` states, because the `pclk` half sees that reset two cycles late.
+* Setup at SS misses by 35.0 ps on 12 endpoints, and hold by up to 7.2 ps on two scan inputs, in the sign-off run before the routed ECO. The ECO's repair (9 resized cells, 13 hold buffers, 11 slew buffers) reads +6.2 ps setup and +6.0 ps hold in the flow, but the stage ran out of memory beside the sign-off run after one reroute pass that left 369 markers, so `make signoff` has not yet passed that stage.
+* 43 pins exceed the 320 ps Liberty slew limit at SS, and 4 at TT and FF, before the routed ECO.
+* Three scan inputs reach their first flop without a port buffer, because the chains are stitched after the ports are buffered.
+* Clock trunks carry 478.1 um of wire off M5 and M6 beyond pin access: the tree's last level, whose nets drive the leaf buffers, is routed by the global router as leaf nets.
+* Placed cells: 86,844 against about 48,000.
+
+Known weaknesses:
+
+* A configuration with no peer enabled carries no traffic.
+* `WINDOW_DEPTH` 128 is not supported, and 127 is the limit (`doc/spec.rst`, Steps, windows and sequence numbers), so `make sim-depth` runs depths 48 and 127 in place of 128.
+* The bench checks the order between peers only where the specification fixes it, and its `test_mode` checks keep `scan_en` low.
+* An APB access whose `tclk` half acted before a `tclk` reset can complete without `apb_pslverr`, as `doc/interface.rst` states, because the `pclk` half sees that reset two cycles late.
+* Two mutants survive: a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word.
+* The clock-layer check counts a trunk shape within 1 um of one of its pins as pin access.
 
 ## Tools
 
 `signoff` is a required tool: it is the project's sign-off, and CI runs it.
-The flow needs OpenROAD, Yosys with `read_slang`, Verilator and KLayout as installed on the `chip` machine, and `make model` needs Debian's `rumur` package.
+The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout as installed on the `chip` machine, and `make model` needs Debian's `rumur` package.
 
 ## Test command
 
-`bash .ci/run` runs `make ci`, which runs `signoff run signoff/etu.toml --only lock,design,bench,mutants`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
+`bash .ci/run` runs `make ci`, which runs `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
-Other targets: `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route).
+`make signoff` builds the block to GDS, runs the whole `signoff run signoff/etu.toml`, then `make check-layout`, `make scan-sim` and `make xsim`, and fails if any part fails.
+It takes about three hours on eight threads.
+Other targets: `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

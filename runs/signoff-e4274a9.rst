@@ -59,4 +59,6 @@ Clock-layer report, first lines of ``clock_layers.txt`` (um by layer)::
     clknet_leaf_0_tclk        tclk  leaf     3.15    0.00    0.00    0.00
 
 The ``clknet_7_*__leaf`` nets drive the leaf buffers, and the global router takes them as leaf nets and routes them on the signal layers, so the route stage must hold them to M5 and M6 as well.
-Each own check failed once on its bad input: ``make xsim-bad`` (``apb_pslverr`` unknown in 422 samples), ``make scan-sim-bad`` (chain 7 cut, 1,620 mismatches) and ``make check-layout-bad`` (each of the seven layout checks on a broken copy).
+The misses were listed in ``signoff/pending`` after the run, and ``signoff run --only slack,electrical`` on the same database then reported both checks as open, with every failing item under a row.
+
+Each own check failed once on its bad input, on copies of this database: ``make check-layout-bad`` (utilization 60.00%, SLVT 37.0%, 498.1 um of trunk wire off M5 and M6, a padding neighbour, a shape on a reserved track, 880.9 ps of skew, a clock-path slew limit and a missing database), ``make scan-sim-bad`` (chain 7 cut) and ``make xsim-bad`` (``apb_pslverr`` unknown in 422 samples).

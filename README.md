@@ -13,7 +13,7 @@ The whole sign-off run in `runs/signoff.csv` is on the detailed route before the
 ## Targets and results
 
 Figures come from the run named in the last column.
-Run route-e4274a9 is the RTL of commit 2196cfa through the flow of commit e4274a9, described in `runs/closure.rst`, and signoff-e4274a9 is `signoff run signoff/etu.toml --record` on its detailed route with fill.
+Run route-e4274a9 is the RTL of commit 2196cfa through the flow of commit e4274a9, described in `runs/closure.rst`, and signoff-e4274a9 is `signoff run signoff/etu.toml --record` on its detailed route with fill, described in `runs/signoff-e4274a9.rst`.
 SRAM timing rests on the fakeram macros' typical-only view, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run |

@@ -8,7 +8,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 The block is **not signed off**.
 The routed block of run route-e4274a9 passes most of `signoff` in both modes, and the misses are listed in `signoff/pending` with their figures.
-The whole sign-off run in `runs/signoff.csv` is on the detailed route before the routed ECO, because the ECO's reroute had not ended when the run was started (`runs/closure.rst`).
+The whole sign-off run in `runs/signoff.csv` is on the detailed route before the routed ECO, because the ECO's reroute had not ended when the run was started, and it then ran out of memory (`runs/closure.rst`).
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ SRAM timing rests on the fakeram macros' typical-only view, so every timing figu
 | Replay latency | at most 10 cycles | 8 | bench `test=latency` |
 | Bench runs | every run passes | 11 of 11 | signoff-e4274a9 |
 | Coverage | 90% of lines and of branches | 100% and 100% | signoff-e4274a9 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | `signoff --only mutants` at 2196cfa |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff-e4274a9 |
 | tclk setup at SS | met at 1.0 GHz | -35.0 ps WNS on 12 endpoints, before the routed ECO | signoff-e4274a9 |
 | Hold at SS, TT and FF | met | -3.7, -2.5 and -7.2 ps at SS, TT and FF, on two scan-input endpoints, before the routed ECO | signoff-e4274a9 |
 | Skew within tclk | at most 80 ps | 59.8 ps at SS, 47.4 at TT, 40.5 at FF | `make check-layout` on route-e4274a9 |
@@ -55,7 +55,7 @@ Closed:
 * The specification, interface, unit ports and review table, with the two Murphi protocol models (`make model`).
 * The full-size RTL at depth 32, frozen, with every bench run passing, the four locked goals met, full line and branch coverage, and both mutant bars met.
 * Constraints for modes `func` and `shift`, read again after the clock tree so that port budgets count from the mean clock arrival.
-* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, global route with repair, detailed route with no violation, routed ECO, fill and streaming.
+* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, global route with repair, detailed route with no violation, fill and streaming. The routed ECO stage is written but has not completed (see below).
 * The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target.
 
 Open, each listed in `signoff/pending` with its figure:
@@ -85,5 +85,5 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 `bash .ci/run` runs `make ci`, which runs `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
 `make signoff` builds the block to GDS, runs the whole `signoff run signoff/etu.toml`, then `make check-layout`, `make scan-sim` and `make xsim`, and fails if any part fails.
-It takes about three hours on eight threads.
+It takes about four hours on eight threads, most of it in detailed routing.
 Other targets: `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

@@ -57,3 +57,6 @@ The worst setup path after routing runs from a transmitter's word-phase register
 The first ECO session extracted the block in memory and then routed the touched nets.
 Extraction drops the router's patches from the wires in memory, so the router then found over 1.2 million markers and the run was stopped.
 The ECO now reads a SPEF written by a separate extraction session.
+The second attempt, with the separate extraction, repeated the same repair and left 369 markers after the first pass of its reroute.
+It was then killed for lack of memory, while the sign-off run and the own checks ran beside it, so the block has no 6_final database with the ECO yet.
+The whole sign-off run therefore used the detailed route with fill, and ``signoff/pending`` lists what it missed.

@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 SIGNOFF := signoff run signoff/etu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 include flow/flow.mk
+include flow/views.mk
 include tb/tb.mk
 include model/model.mk
 -include scripts/checks.mk
@@ -27,11 +28,12 @@ ci-early: place
 lint:
 	verilator --lint-only -Wall --top-module etu $(ETU_RTL) tb/models/*.sv
 
-# Whole sign-off: the block to GDS, the signoff command and the project's own checks.
+# Whole sign-off: the block to GDS and its hand-off views, the signoff command and the project's own checks.
 # Every part runs, and the target fails if any part fails.
 signoff:
 	@status=0; \
 	$(MAKE) gds || exit 1; \
+	$(MAKE) handoff || status=1; \
 	$(SIGNOFF) --out build/signoff/etu || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \

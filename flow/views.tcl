@@ -1,0 +1,71 @@
+# Hand-off views of etu
+
+source flow/lib.tcl
+source flow/setup.tcl
+
+set ::clock_tree_built 1
+set_thread_count $::env(NUM_CORES)
+set view $::env(ETU_VIEW)
+set handoff_dir $::env(ETU_HANDOFF)
+set final_db [stage_db 6_final]
+set final_spef $build_dir/6_final.spef
+file mkdir $handoff_dir
+
+# Extract in a session of its own, with the cuts' resistance from the platform's estimate (kohm)
+if {$view eq "spef"} {
+  foreach lef [lef_files] {
+    read_lef $lef
+  }
+  read_db $final_db
+  set rc [open $platform_dir/setRC.tcl]
+  foreach line [split [read $rc] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohm]} {
+      [[ord::get_db_tech] findLayer $cut] setResistance [expr {$kohm * 1000.0}]
+    }
+  }
+  close $rc
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $final_spef
+  puts "views: wrote $final_spef"
+}
+
+# Abstract and netlist, without fill and taps
+if {$view eq "abstract"} {
+  read_kit ss
+  read_db $final_db
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/etu.lef
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $handoff_dir/etu.v
+  puts "views: wrote $handoff_dir/etu.lef and $handoff_dir/etu.v"
+}
+
+# Constraints of one mode, written out by the timer
+if {$view eq "sdc"} {
+  set mode $::env(ETU_MODE)
+  read_kit ss
+  read_db $final_db
+  read_sdc constraints/etu_$mode.sdc
+  write_sdc -no_timestamp $handoff_dir/etu_$mode.sdc
+  puts "views: wrote $handoff_dir/etu_$mode.sdc"
+}
+
+# Timing model of one corner in functional mode.
+# Each corner gets a session of its own, because with several corners loaded the fast model gets slow clock-to-output arcs.
+# The SDC is read without its driving cell, which the model would otherwise count into every input arc.
+if {$view eq "lib"} {
+  set corner $::env(ETU_CORNER)
+  read_kit $corner
+  read_db $final_db
+  read_spef $final_spef
+  read_sdc $::env(ETU_VIEW_SDC)
+  write_timing_model -library_name etu_$corner -cell_name etu $handoff_dir/etu_$corner.lib
+  puts "views: wrote $handoff_dir/etu_$corner.lib"
+}

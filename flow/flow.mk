@@ -25,7 +25,8 @@ CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-FINAL_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
+LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+FINAL_INPUTS := $(FLOW_DIR)/5_4_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 
 # GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -85,7 +86,10 @@ $(FLOW_DIR)/5_2_route.key: flow-force $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/5_3_eco.key: flow-force $(FLOW_DIR)/5_2_route.odb
 	$(call write_key,$(ECO_INPUTS))
 
-$(FLOW_DIR)/6_final.key: flow-force $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/5_4_eco.key: flow-force $(FLOW_DIR)/5_3_eco.odb
+	$(call write_key,$(LAST_ECO_INPUTS))
+
+$(FLOW_DIR)/6_final.key: flow-force $(FLOW_DIR)/5_4_eco.odb
 	$(call write_key,$(FINAL_INPUTS))
 
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.key | $(FLOW_LIBS)
@@ -132,9 +136,15 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.key
 	$(LOGGED) '$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log'
 	@test $@ -nt $<
 
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) 'ETU_EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_extract.log'
+	$(LOGGED) '$(OPENROAD) flow/last_eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log'
+	@test $@ -nt $<
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.key
 	@mkdir -p $(FLOW_DIR)/logs
-	$(LOGGED) 'ETU_ROUTED=5_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log'
+	$(LOGGED) 'ETU_ROUTED=5_4_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_final.log'
 	@test $@ -nt $<
 
 # The layer setup finds its LEFs relative to the DEF's folder.

@@ -60,3 +60,47 @@ The ECO now reads a SPEF written by a separate extraction session.
 The second attempt, with the separate extraction, repeated the same repair and left 369 markers after the first pass of its reroute.
 It was then killed for lack of memory, while the sign-off run and the own checks ran beside it, so the block has no 6_final database with the ECO yet.
 The whole sign-off run therefore used the detailed route with fill, and ``signoff/pending`` lists what it missed.
+
+Routed ECO, run eco-caa7261
+===========================
+
+Run eco-caa7261 ran ``make gds`` at commit caa7261 alone on the machine, from the detailed route of route-e4274a9, so only the ECO, fill and streaming stages ran (65 minutes with eight threads).
+Three changes came before it.
+The flow's extraction now gives the cuts the platform's resistances, as the sign-off extraction does, so that the flow reads the same slack (-35.0 ps setup and -7.0 ps hold before the repair, as sign-off read).
+Inputs that the stitching left driving logic directly (``scan_in[5]``, ``scan_in[6]`` and ``scan_in[15]``) get a port buffer.
+Trunk guides that the global router takes below M5 for more than one gcell are moved to M6 or M5, with via guides up to them at both ends, and the nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - port buffers
+     - 3
+   * - repair_design, slew margin 10%
+     - 37 slew misses, 35 buffers
+   * - repair_timing, setup margin 5 ps
+     - 9 cells resized, 2 pin swaps, -35.0 to +6.2 ps
+   * - repair_timing, hold margin 5 ps
+     - 15 hold buffers, -13.6 to +5.5 ps
+   * - trunk guides
+     - 102 guides lifted on 11 nets, 231.4 um
+   * - detailed route of 113 touched nets
+     - 890 markers after the first pass, 0 after the last, 54 minutes, peak 35.2 GB
+
+Lines from the ECO's log::
+
+    eco: 3 port buffers
+    [INFO RSZ-0038] Inserted 35 buffers in 37 nets.
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+    eco: 113 nets touched, 60 unrouted, 0 cells removed
+    eco: 102 trunk guides below M5 lifted on 11 nets, 231.4 um beyond their end gcells
+    [INFO DRT-0199]   Number of violations = 0.
+
+The sign-off run on this block (``runs/signoff-7bd1615.rst``) met setup at SS by 0.3 ps, so the flow's reading of +6.2 ps lost about 6 ps in the reroute.
+One scan-input hold path at FF misses by 3.2 ps, and two nets still break the slew limit.
+repair_design reports both nets but changes neither, because it judges its own fix with estimated parasitics, which put these routed nets under the limit.
+The trunk test of the ECO counts only buffers and ``INV`` cells as tree loads, so the 33 nets whose dummy load is a ``CKINV`` cell kept their M4 runs, and the clock-layer check still finds 318.8 um of trunk wire off M5 and M6.
+
+A second ECO stage (``flow/last_eco.tcl``) follows from this block.
+It splits each net with a slew miss by a buffer halfway between the driver and the failing loads, and repairs setup and hold with margins of 10 and 8 ps.

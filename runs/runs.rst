@@ -90,6 +90,18 @@ Area is standard-cell area without taps, in um2.
      - 0 router markers
      - 12,561 with taps
 
+   * - eco-caa7261
+     - caa7261, RTL of 2196cfa, from the detailed route of route-e4274a9
+     - 32
+     - routed ECO, fill and GDS
+     - 86,897 placed
+     - 0.3 (signoff, SS)
+     - 0.0
+     - -3.2 (signoff, FF)
+     - 0
+     - 0 router markers
+     - 12,168
+
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
 Its worst paths are read in ``runs/groute-trial.rst``.
@@ -101,3 +113,4 @@ Records of the runs that decided something:
 * ``runs/groute-trial.rst``: overflow and setup at the trial global route.
 * ``runs/closure.rst``: the first pass to GDS, stage by stage, and the routed ECO.
 * ``runs/signoff-e4274a9.rst``: the whole sign-off run on that block and the own checks.
+* ``runs/signoff-7bd1615.rst``: the whole sign-off run after the routed ECO, from ``make signoff``.

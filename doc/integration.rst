@@ -12,7 +12,7 @@ You build its hand-off views with ``make handoff``, which first builds the block
    * - ``etu.gds``
      - the streamed layout with fill, fakeram macros as empty cells to be replaced by their layouts at the top
    * - ``etu.lef``
-     - the abstract, with every occupied layer blocked over the block
+     - the abstract, with every occupied layer blocked over the block except the reserved M7 tracks
    * - ``etu.v``
      - the routed netlist without fill, decap and tap cells
    * - ``etu.spef``
@@ -34,6 +34,7 @@ Link pins sit on M3 and M5, links 0 and 1 on the north edge and links 2 and 3 on
 APB, clocks, resets and test pins are on the east edge, with ``tclk`` and ``pclk`` at mid height.
 The block routes signals on M2 to M7 and never uses M8 or M9 for signals.
 Every fourth M7 track over the block is kept free of shapes, so that the top can route over the block on those tracks.
+The abstract leaves each of them open in its M7 obstruction, 96 nm wide, which is a wire and its spacing on both sides.
 
 Power
 =====

@@ -35,6 +35,34 @@ if {$view eq "abstract"} {
   read_kit ss
   read_db $final_db
   write_abstract_lef -bloat_occupied_layers $handoff_dir/etu.lef
+
+  # Open the reserved tracks in the abstract's M7 obstruction, each as wide as a wire and its spacing on both sides
+  set tech_layer [[ord::get_db_tech] findLayer $reserved_layer]
+  set keep [expr {[$tech_layer getWidth] / 2 + [$tech_layer getSpacing]}]
+  set die [[block] getDieArea]
+  set rects {}
+  set start [$die xMin]
+  foreach x [reserved_tracks] {
+    if {$x - $keep > $start} {
+      lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [um $start] [um [$die yMin]] [um [expr {$x - $keep}]] [um [$die yMax]]]
+    }
+    set start [expr {$x + $keep}]
+  }
+  if {$start < [$die xMax]} {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [um $start] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+  }
+  set channel [open $handoff_dir/etu.lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set index [lsearch -exact $lines "    LAYER $reserved_layer ;"]
+  if {$index < 0 || ![string match "*RECT*" [lindex $lines [expr {$index + 1}]]]} {
+    error "views: no $reserved_layer obstruction in the abstract"
+  }
+  set lines [lreplace $lines [expr {$index + 1}] [expr {$index + 1}] {*}$rects]
+  set channel [open $handoff_dir/etu.lef w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  puts "views: $reserved_layer obstruction of the abstract opened on [llength [reserved_tracks]] reserved tracks"
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {

@@ -458,7 +458,7 @@ Every depth from 32 to 127 is supported, and depths 48 and 127 are simulated bes
 Sign-off
 ========
 
-``make signoff`` builds the block from the RTL to GDS and then runs ``signoff run signoff/etu.toml`` in modes ``func`` and ``shift`` at every corner, followed by the project's own checks.
+``make signoff`` builds the block from the RTL to GDS and its hand-off views (see the integration notes), and then runs ``signoff run signoff/etu.toml`` in modes ``func`` and ``shift`` at every corner, followed by the project's own checks.
 The target fails if any part fails.
 The own checks hold the routed block to the rules that the signoff command does not judge:
 

@@ -21,6 +21,8 @@ You build its hand-off views with ``make handoff``, which first builds the block
      - the block's constraints of each mode, as the timer writes them after reading the source constraints
    * - ``etu_ss.lib``, ``etu_tt.lib``, ``etu_ff.lib``
      - timing models of mode ``func``, one corner each
+   * - ``clock_layers.txt``, ``layout_checks.txt``
+     - each clock net's routed wire by layer, and the checks of utilization, SLVT share, clock layers, padding and reserved tracks, copied by ``make signoff`` from its own checks
 
 Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model gets the slow corner's clock-to-output arcs.
 The models are written from the functional constraints without their driving cell, since the model would otherwise count that cell into every input arc.
@@ -78,6 +80,9 @@ The block's port budgets count from the mean arrival of its own clock at its reg
      - 4,500
 
 Every minimum delay is 0 ps.
+Since the budgets count from the clock at the registers, the timing models put the block's clock insertion delay into the port checks.
+In run eco-1e6c93d the models give ``tclk`` an insertion delay of 282 to 351 ps at SS and 172 to 219 ps at FF, and the largest input hold requirements at the ``tclk`` pin are 214 ps at SS and 145 ps at FF (scan inputs), 206 ps at SS for the fabric (``fab_tx_data[164]``) and 205 ps at SS for the links (``link2_rx_valid``).
+A top that clocks its launching flops from the same source as ``tclk`` with less insertion delay than the block must add that hold on these paths.
 Inputs are constrained as driven by a ``BUFx2_ASAP7_75t_L``, and outputs with a load of 2 fF.
 ``tclk_rst_n`` and ``presetn`` are asynchronous at the pins and are synchronized inside the block.
 

@@ -102,5 +102,56 @@ One scan-input hold path at FF misses by 3.2 ps, and two nets still break the sl
 repair_design reports both nets but changes neither, because it judges its own fix with estimated parasitics, which put these routed nets under the limit.
 The trunk test of the ECO counts only buffers and ``INV`` cells as tree loads, so the 33 nets whose dummy load is a ``CKINV`` cell kept their M4 runs, and the clock-layer check still finds 318.8 um of trunk wire off M5 and M6.
 
-A second ECO stage (``flow/last_eco.tcl``) follows from this block.
-It splits each net with a slew miss by a buffer halfway between the driver and the failing loads, and repairs setup and hold with margins of 10 and 8 ps.
+Last ECO, run eco-1e6c93d
+=========================
+
+Run eco-1e6c93d is ``make signoff`` at commit 1e6c93d, which added the stage ``5_4_eco`` (``flow/last_eco.tcl``) after the block of eco-caa7261, so only that stage, fill, streaming and the later steps ran.
+The stage extracts the routed block in a session of its own and reads the same slack as sign-off did (+0.3 ps setup, -3.2 ps hold).
+It splits each net with a slew miss by a buffer halfway between the driver and the failing loads, since repair_design leaves those nets, and repairs setup and hold with margins of 10 and 8 ps, wider than the first round's because that round's reroute took about 6 ps.
+The trunk guides were left as they were, so that the reroute moves no clock arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - slew buffers
+     - 2 nets, 1 and 12 loads moved behind a BUFx4
+   * - repair_timing, setup margin 10 ps
+     - 3 cells resized, 1 pin swap, +0.3 to +11.0 ps
+   * - repair_timing, hold margin 8 ps
+     - 26 hold buffers, -3.2 to +8.0 ps
+   * - detailed route of 72 touched nets
+     - 255 markers after the first pass, 0 after the fourth, 45 minutes, peak 34.5 GB
+
+Timing of the routed stage, read by a separate extraction and one corner a session (``flow/extract_stage.tcl`` on ``5_4_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Slew misses
+   * - SS, func
+     - +8.3
+     - +26.4
+     - 0
+   * - TT, func
+     - +132.0
+     - +14.3
+     - 0
+   * - FF, func
+     - +193.8
+     - +8.0
+     - 0
+   * - SS, shift
+     - +124.6
+     - +26.4
+     - 0
+   * - FF, shift
+     - +442.6
+     - +8.0
+     - 0
+
+The sign-off run on this block is recorded in ``runs/signoff-74c1684.rst``.

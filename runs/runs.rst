@@ -102,6 +102,18 @@ Area is standard-cell area without taps, in um2.
      - 0 router markers
      - 12,168
 
+   * - eco-1e6c93d
+     - 1e6c93d, RTL of 2196cfa, from the block of eco-caa7261
+     - 32
+     - last ECO, fill, GDS and hand-off views
+     - 86,925 placed
+     - see signoff-74c1684
+     - 0.0
+     - see signoff-74c1684
+     - 0
+     - 0 router markers
+     - see signoff-74c1684
+
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
 Its worst paths are read in ``runs/groute-trial.rst``.
@@ -114,3 +126,4 @@ Records of the runs that decided something:
 * ``runs/closure.rst``: the first pass to GDS, stage by stage, and the routed ECO.
 * ``runs/signoff-e4274a9.rst``: the whole sign-off run on that block and the own checks.
 * ``runs/signoff-7bd1615.rst``: the whole sign-off run after the routed ECO, from ``make signoff``.
+* ``runs/signoff-74c1684.rst``: the whole sign-off run after the last ECO.

@@ -107,12 +107,12 @@ Area is standard-cell area without taps, in um2.
      - 32
      - last ECO, fill, GDS and hand-off views
      - 86,925 placed
-     - see signoff-74c1684
+     - 8.3 (signoff, SS)
      - 0.0
-     - see signoff-74c1684
+     - 7.8 (signoff, FF)
      - 0
      - 0 router markers
-     - see signoff-74c1684
+     - 12,170
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.

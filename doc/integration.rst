@@ -2,7 +2,7 @@ Integration notes
 #################
 
 ``etu`` is delivered as a flat, routed ASAP7 hard block of 191.376 x 306.202 um.
-You build its hand-off views with ``make handoff``, which first builds the block to GDS if needed, and finds them in ``build/handoff``:
+You build its hand-off views with ``make handoff``, which first builds the block to GDS if needed, and find them in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1

@@ -124,7 +124,7 @@ The trunk guides were left as they were, so that the reroute moves no clock arri
    * - detailed route of 72 touched nets
      - 255 markers after the first pass, 0 after the fourth, 45 minutes, peak 34.5 GB
 
-Timing of the routed stage, read by a separate extraction and one corner a session (``flow/extract_stage.tcl`` on ``5_4_eco``):
+Timing of the routed stage, read by hand after the stage from an extraction by ``flow/extract_stage.tcl`` on ``5_4_eco``, one corner a session:
 
 .. list-table::
    :header-rows: 1

@@ -22,10 +22,10 @@ FLOORPLAN_INPUTS := $(FLOW_DIR)/1_synth.odb flow/floorplan.tcl flow/pdn.tcl flow
 PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/stitch.tcl flow/detail.tcl flow/scan.tcl $(ETU_SDC) $(FLOW_COMMON)
 GROUTE_INPUTS := $(FLOW_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/clock_route.tcl flow/route.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/5_4_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 
 # GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
@@ -122,6 +122,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.key
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.key
 	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) '$(OPENROAD) flow/clock_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_clock.log'
 	$(LOGGED) '$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_grt.log'
 	@test $@ -nt $<
 

@@ -4,6 +4,7 @@ source flow/lib.tcl
 source flow/setup.tcl
 source flow/closure.tcl
 source flow/report.tcl
+source flow/trunks.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(NUM_CORES)
@@ -20,78 +21,6 @@ set_dont_use $dont_use
 set eco_slew_margin 10
 # Port buffer for an input port that the scan stitching left driving its sinks directly
 set port_buffer_cell BUFx2_ASAP7_75t_R
-
-# Clock nets above the leaf level: every input on the net belongs to a tree cell, none is a clock pin
-proc trunk_nets {} {
-  set trunks {}
-  foreach net [[block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf} {
-      lappend trunks $net
-    }
-  }
-  return $trunks
-}
-
-# The global router takes some trunk runs from a pin's gcell to the trunk on M2 to M4.
-# Each such guide longer than one gcell moves to M6 (horizontal) or M5 (vertical), with via guides up to it at both ends.
-proc lift_trunk_guides {} {
-  set tech [ord::get_db_tech]
-  lassign $::clock_layers low high
-  set low_level [[$tech findLayer $low] getRoutingLevel]
-  set lifted {}
-  set guides 0
-  set length 0
-  foreach net [trunk_nets] {
-    set moved 0
-    foreach guide [$net getGuides] {
-      set layer [$guide getLayer]
-      if {[$layer getRoutingLevel] >= $low_level || [$guide getViaLayer] ne $layer} {
-        continue
-      }
-      set box [$guide getBox]
-      set gcell [expr {min([$box dx], [$box dy])}]
-      set horizontal [expr {[$box dx] > [$box dy]}]
-      if {max([$box dx], [$box dy]) <= $gcell} {
-        continue
-      }
-      set target [$tech findLayer [expr {$horizontal ? $high : $low}]]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      if {$horizontal} {
-        set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
-      } else {
-        set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
-      }
-      incr length [expr {max([$box dx], [$box dy]) - $gcell}]
-      odb::dbGuide_destroy $guide
-      odb::dbGuide_create $net $target $target [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      foreach end $ends {
-        set rect [odb::new_Rect {*}$end]
-        odb::dbGuide_create $net $layer $layer $rect 0
-        for {set level [$layer getRoutingLevel]} {$level < [$target getRoutingLevel]} {incr level} {
-          odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] $rect 0
-        }
-      }
-      incr moved
-      incr guides
-    }
-    if {$moved} {
-      lappend lifted $net
-    }
-  }
-  puts [format "eco: %d trunk guides below %s lifted on %d nets, %.1f um beyond their end gcells" \
-    $guides $low [llength $lifted] [um $length]]
-  return $lifted
-}
 
 # Inputs whose net reaches anything but a single buffer get one, at the port's edge of the core
 proc buffer_bare_inputs {cell} {
@@ -192,14 +121,8 @@ foreach net_name [dict keys $touched] {
 puts "eco: [dict size $touched] nets touched, $unrouted unrouted, [llength [dict keys $before]] cells removed"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion.rpt
 
-# Hold the trunks to the clock layers and route them again
-foreach net [lift_trunk_guides] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-  dict set touched [$net getName] 1
-}
+# Stop if a rerouted trunk left the clock layers
+check_trunk_guides [clock_trunk_nets]
 
 # Route the changed nets
 if {$unrouted > 0 || [dict size $touched] > 0} {

@@ -4,6 +4,7 @@ source flow/lib.tcl
 source flow/setup.tcl
 source flow/closure.tcl
 source flow/report.tcl
+source flow/trunks.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(NUM_CORES)
@@ -153,6 +154,7 @@ foreach net_name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets touched, $unrouted unrouted, [llength [dict keys $before]] cells removed"
 global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
+check_trunk_guides [clock_trunk_nets]
 
 # Route the changed nets
 if {$unrouted > 0} {

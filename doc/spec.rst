@@ -444,6 +444,34 @@ The flow removes those tracks from the routing grid and puts an obstruction over
 M7 carries only via landings between M6 and M8, on free tracks.
 Every cell with five or more signal pins, counted from the LEF, scan flops included, gets one site of padding on each side.
 Clock nets above the leaf level route on M5 and M6.
+Such a trunk is any net from a clock port or a tree cell that reaches only tree cells, the dummy loads of the tree included.
+Its only wire below M5 is the via stack at each of its pins (M4 at a clock port, M1 at a cell).
+The stack's reach beyond the pin is set by the clock cells' pins and the kit's rules, as the table shows, and comes to 0.32 um.
+
+.. list-table:: Reach of a pin-access via stack from a clock cell
+   :header-rows: 1
+
+   * - Step
+     - Rule
+     - Offset from the pin
+   * - V1 on the M1 pin, M2 to a free M3 track
+     - M3 pitch 0.036 um, one track passed for a neighbour's access
+     - 0.054 um
+   * - M3 to an M4 track
+     - M4 pitch 0.048 um, along the pin's own height
+     - none across the pin
+   * - M4 to the first M5 track clear of a strap pair
+     - pair of 0.12 um straps 0.072 um apart, M5 spacing 0.024 um and width 0.024 um, rounded up to the 0.048 um grid
+     - 0.240 um
+   * - end of the M4 landing
+     - via enclosure of 0.023 um on M4
+     - 0.023 um
+   * - total
+     -
+     - 0.317 um, taken as 0.32 um
+
+The clock buffers' input pins are 0.08 um wide and 0.216 um tall, and their outputs span the cell, so the reach is counted from the pin's bounding box.
+A pin under an M6 strap pair climbs on M5, which is a clock layer.
 
 Sizes and margins
 =================
@@ -478,7 +506,7 @@ The own checks hold the routed block to the rules that the signoff command does 
      - latest minus earliest clock arrival over every ``tclk`` register and macro clock pin, at SS, TT and FF
      - at most 80 ps
    * - Clock layers
-     - wire length of each clock net by layer, and no trunk shape off M5 and M6 farther than 1 um from one of its pins
+     - wire length of each clock net by layer, and no trunk shape off M5 and M6 farther than 0.32 um from one of its pins
      - report, and no such shape
    * - Padding and reserved tracks
      - one free site on each side of every cell with five or more signal pins, and no shape of any kind on a reserved M7 track

@@ -121,7 +121,7 @@ switch -- $case {
     puts "bad: [$flop getName] clocked through 10 [$master getName]"
   }
   clock_layers {
-    # Add a 20 um M3 run to a routed trunk of tclk, 5 um from its driver
+    # Add a 0.5 um M4 run to a routed trunk of tclk, 0.4 um beside its driver's pin, within 1 um of it but beyond the via stack's reach
     set trunk ""
     dict for {net leaf} [dict get [clock_tree tclk] nets] {
       if {!$leaf && [$net getWire] ne "NULL" && [$net getFirstOutput] ne "NULL"} {
@@ -133,10 +133,10 @@ switch -- $case {
       error "tclk has no routed trunk"
     }
     set box [[$trunk getFirstOutput] getBBox]
-    set x [expr {[$box xMin] + [dbu 5]}]
-    set y [expr {[$box yMin] + [dbu 5]}]
-    add_run $trunk M3 $x $y $x [expr {$y + [dbu 20]}]
-    puts "bad: M3 run added to [$trunk getName] at ([um $x], [um $y]) um"
+    set x [expr {[$box xMax] + [dbu 0.4]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    add_run $trunk M4 $x $y [expr {$x + [dbu 0.5]}] $y
+    puts "bad: M4 run added to [$trunk getName] at ([um $x], [um $y]) um"
   }
   padding {
     # Move the right neighbour of a padded cell against it

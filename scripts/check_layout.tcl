@@ -176,8 +176,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# A shape of a trunk off M5 and M6 counts as pin access only within this distance of one of the net's own pins
-set pin_reach_um 1.0
+# A shape of a trunk off M5 and M6 counts as pin access only within this distance of one of the net's own pins.
+# It is the reach of a via stack from a clock cell's M1 pin to the first M5 track clear of a strap pair.
+set pin_reach_um 0.32
 set reach [dbu $pin_reach_um]
 file mkdir $report_dir
 set report_path $report_dir/clock_layers.txt
@@ -222,7 +223,7 @@ foreach port [lsort -unique $clock_ports] {
         if {$type eq "wire"} {
           set off_layer [expr {$off_layer + $length}]
         }
-        lappend problems [format "trunk %s: %s %s at (%.3f, %.3f) is over %.1f um from its pins" \
+        lappend problems [format "trunk %s: %s %s at (%.3f, %.3f) is over %.2f um from its pins" \
           [$net getName] $layer $type [um $x0] [um $y0] $pin_reach_um]
       }
     }

@@ -478,10 +478,93 @@ Sizes and margins
 
 The retention region of 128 frames per peer holds two steps of 64 frames, which covers a link round trip of 80 cycles plus the block's own 12 cycles at 4 frames every 5 cycles per peer, since one step of 64 frames to each of four peers takes 320 cycles.
 The reorder buffer of 256 frames per link matches the credit limit.
-``WINDOW_DEPTH`` is 32.
-The plan's depth of 64 gave 91,241 cells at the first synthesis, and 32 gave 74,553, so 32 comes nearest to the planned 48,000 placed cells.
-The scoreboards cost about 520 cells per row, against the plan's estimate of about 300 for the whole design, and the eight 64-bit CRC-32 trees and the 256-bit frame registers of the links and the merge take most of the rest.
+``WINDOW_DEPTH`` is 32, the smallest depth that the specification allows.
 Every depth from 32 to 127 is supported, and depths 48 and 127 are simulated besides 32.
+
+Cell count
+----------
+
+The specification's estimate of about 48,000 placed cells is corrected, since the depth cannot go lower.
+The planned size is 87,000 placed cells, taps, fill and decap excluded, derived in the table below.
+
+The synthesis column splits the flat netlist of ``make synth`` (76,241 cells) by unit.
+The split comes from ``scripts/synth_units.tcl`` (``yosys -c``, with ``ETU_BUILD`` set to a folder of its own after ``make synth``), a copy of ``flow/synth.tcl`` that keeps the hierarchy (``read_slang --keep-hierarchy`` and ``synth`` without ``-flatten``) and maps the XOR gates of the CRC functions in an ABC run of their own, naming them ``crc_tree_N``.
+Frame registers are the 256-bit frame and 64-bit link-word registers of the tagger, retention buffer, links and merge (7,956 flops), each counted with every gate that feeds only frame registers.
+Fanout buffers are counted apart, because placement replaces them.
+The hierarchical netlist has 1,968 cells more than the flat one, apart from buffers, since synthesis cannot optimize across unit boundaries there, and that difference has a row of its own.
+
+The flow column is the count of the routed block against its synthesized netlist, by the name that each tool gives its cells.
+The scan swap replaces each of the 12,478 flops by its scan twin in place, so it adds no cell.
+Of the 7,641 hold buffers, 5,211 lie on paths into macro inputs, 764 on paths that reach only scan inputs and 1,666 on other flop inputs.
+
+.. list-table:: Planned cells at ``WINDOW_DEPTH`` 32, counted by ``scripts/count_cells.tcl`` on a synthesis of commit b2716d7 and on the routed block of run eco-1e6c93d
+   :header-rows: 1
+
+   * - Unit or class
+     - Cells at synthesis
+     - Cells added by the flow
+     - Total
+   * - CRC-32 trees and accumulators of the four links
+     - 10,025
+     - 0
+     - 10,025
+   * - Frame registers and their input logic
+     - 28,765
+     - 0
+     - 28,765
+   * - Window barrier, 32 scoreboard rows
+     - 15,659
+     - 0
+     - 15,659
+   * - Control of the tagger, retention buffer, links, reorder buffers and merge
+     - 16,075
+     - 0
+     - 16,075
+   * - APB registers, clock crossing and resets
+     - 1,679
+     - 0
+     - 1,679
+   * - Optimization across unit boundaries in the flat synthesis
+     - -1,968
+     - 0
+     - -1,968
+   * - Fanout buffers of synthesis, replaced at placement
+     - 6,006
+     - -5,989
+     - 17
+   * - Tie cells, spread to their loads
+     - 0
+     - 99
+     - 99
+   * - Port buffers
+     - 0
+     - 1,169
+     - 1,169
+   * - Buffers of timing-driven placement
+     - 0
+     - 4,815
+     - 4,815
+   * - Clock tree, 1,622 buffers and 1,212 dummy loads
+     - 0
+     - 2,834
+     - 2,834
+   * - Hold buffers
+     - 0
+     - 7,641
+     - 7,641
+   * - Slew, capacitance and setup repair from placement to the last ECO
+     - 0
+     - 115
+     - 115
+   * - Total
+     - 76,241
+     - 10,684
+     - 86,925
+
+The same hierarchical synthesis at depth 64 gives the window barrier 29,499 cells without buffers, so a scoreboard row costs about 430 cells before the flow and the rest of the barrier about 1,800.
+The CRC trees and the frame registers with their input logic take more than half of the synthesized cells, and hold buffers are the largest share of what the flow adds.
+The flow's share is that of run eco-1e6c93d, so the planned 87,000 cells hold for the same RTL and flow.
+You can count a routed block yourself with ``ETU_COUNT_DB=build/flow/6_final.odb ETU_COUNT_REFERENCE=build/flow/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl``, and the script sorts the cells by unit when ``ETU_COUNT_DB`` names a netlist that keeps the hierarchy.
 
 Sign-off
 ========

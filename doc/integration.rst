@@ -21,12 +21,20 @@ You build its hand-off views with ``make handoff``, which first builds the block
      - the block's constraints of each mode, as the timer writes them after reading the source constraints
    * - ``etu_ss.lib``, ``etu_tt.lib``, ``etu_ff.lib``
      - timing models of mode ``func``, one corner each
+   * - ``etu_shift_ss.lib``, ``etu_shift_ff.lib``
+     - timing models of mode ``shift`` at SS and FF
    * - ``clock_layers.txt``, ``layout_checks.txt``
      - each clock net's routed wire by layer, and the checks of utilization, SLVT share, clock layers, padding and reserved tracks, copied by ``make signoff`` from its own checks
 
 Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model gets the slow corner's clock-to-output arcs.
 The models are written from the functional constraints without their driving cell, since the model would otherwise count that cell into every input arc.
 The SRAM timing inside the models rests on the fakeram macros' typical-only view, so the models are estimates.
+
+The shift models are written in the same way from the shift constraints, which hold ``scan_en`` and ``test_mode`` high, and serve the top's timing of its scan shift paths through ``scan_in`` and ``scan_out``.
+Their arcs at the scan ports are the same as in the functional models, because the kit's scan flops check both data inputs whatever ``scan_en`` holds, so the shift period and budgets come only from the constraints that you read at the top.
+They differ at the resets, which ``test_mode`` takes past the synchronizers, so ``tclk_rst_n`` and ``presetn`` have arcs to both clocks.
+Every model holds ``scan_en`` and ``test_mode`` constant and has no arc on them, so no view times a change of ``scan_en`` between shift and capture.
+``make handoff-trial`` reads the abstract and each model as a top would and compares the models with the routed netlist (``runs/handoff.rst``).
 
 Pins and layers
 ===============

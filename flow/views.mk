@@ -1,12 +1,13 @@
 # Hand-off views of etu, included by the top Makefile
 
 HANDOFF_DIR ?= build/handoff
-VIEWS := etu.gds etu.lef etu.v etu.spef etu_func.sdc etu_shift.sdc etu_ss.lib etu_tt.lib etu_ff.lib
+VIEWS := etu.gds etu.lef etu.v etu.spef etu_func.sdc etu_shift.sdc etu_ss.lib etu_tt.lib etu_ff.lib \
+         etu_shift_ss.lib etu_shift_ff.lib
 VIEW_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/views.tcl flow/views.mk \
                constraints/etu_func.sdc constraints/etu_shift.sdc $(FLOW_COMMON)
 VIEW_RUN = $(LOGGED) 'env ETU_HANDOFF=$(HANDOFF_DIR) $(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log'
 
-.PHONY: handoff
+.PHONY: handoff handoff-trial
 
 handoff: $(HANDOFF_DIR)/etu.lef
 	@for view in $(VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "missing view $$view"; exit 1; }; done
@@ -25,7 +26,44 @@ $(HANDOFF_DIR)/etu.lef: $(HANDOFF_DIR)/views.key
 	$(call VIEW_RUN,ETU_VIEW=sdc ETU_MODE=func,7_sdc_func)
 	$(call VIEW_RUN,ETU_VIEW=sdc ETU_MODE=shift,7_sdc_shift)
 	grep -v '^set_driving_cell' constraints/etu_func.sdc > $(HANDOFF_DIR)/model_func.sdc
-	$(call VIEW_RUN,ETU_VIEW=lib ETU_CORNER=ss ETU_VIEW_SDC=$(HANDOFF_DIR)/model_func.sdc,7_lib_ss)
-	$(call VIEW_RUN,ETU_VIEW=lib ETU_CORNER=tt ETU_VIEW_SDC=$(HANDOFF_DIR)/model_func.sdc,7_lib_tt)
-	$(call VIEW_RUN,ETU_VIEW=lib ETU_CORNER=ff ETU_VIEW_SDC=$(HANDOFF_DIR)/model_func.sdc,7_lib_ff)
+	grep -v '^set_driving_cell' constraints/etu_shift.sdc > $(HANDOFF_DIR)/model_shift.sdc
+	$(call VIEW_RUN,ETU_VIEW=lib ETU_MODE=func ETU_CORNER=ss ETU_VIEW_SDC=$(HANDOFF_DIR)/model_func.sdc,7_lib_ss)
+	$(call VIEW_RUN,ETU_VIEW=lib ETU_MODE=func ETU_CORNER=tt ETU_VIEW_SDC=$(HANDOFF_DIR)/model_func.sdc,7_lib_tt)
+	$(call VIEW_RUN,ETU_VIEW=lib ETU_MODE=func ETU_CORNER=ff ETU_VIEW_SDC=$(HANDOFF_DIR)/model_func.sdc,7_lib_ff)
+	$(call VIEW_RUN,ETU_VIEW=lib ETU_MODE=shift ETU_CORNER=ss ETU_VIEW_SDC=$(HANDOFF_DIR)/model_shift.sdc,7_lib_shift_ss)
+	$(call VIEW_RUN,ETU_VIEW=lib ETU_MODE=shift ETU_CORNER=ff ETU_VIEW_SDC=$(HANDOFF_DIR)/model_shift.sdc,7_lib_shift_ff)
 	@test $@ -nt $<
+
+# Trial of the views as a top reads them: the abstract placed in a larger die, and each timing model
+# in a wrapper against the routed netlist, one corner a session. Run it after make handoff.
+TRIAL_DIR ?= build/handoff-trial
+TRIAL_TIMING := func:ss func:tt func:ff shift:ss shift:ff
+STA := sta -no_init -no_splash -exit
+
+handoff-trial: | $(FLOW_LIBS)
+	@mkdir -p $(TRIAL_DIR)/logs
+	@rm -f $(TRIAL_DIR)/slack_*.txt $(TRIAL_DIR)/compare*.txt
+	@status=0; \
+	echo "== abstract of $(HANDOFF_DIR)"; \
+	$(LOGGED) 'env ETU_HANDOFF=$(HANDOFF_DIR) ETU_TRIAL_DIR=$(TRIAL_DIR) $(OPENROAD) scripts/handoff_trial.tcl 2>&1 | tee $(TRIAL_DIR)/logs/abstract.log' \
+	  || { echo "handoff-trial: abstract failed"; status=1; }; \
+	for pair in $(TRIAL_TIMING); do \
+	  mode=$${pair%:*}; corner=$${pair#*:}; \
+	  for view in model netlist; do \
+	    echo "== $$view, mode $$mode at $$corner"; \
+	    $(LOGGED) "env ETU_HANDOFF=$(HANDOFF_DIR) ETU_TRIAL_DIR=$(TRIAL_DIR) ETU_TRIAL_VIEW=$$view ETU_TRIAL_MODE=$$mode ETU_TRIAL_CORNER=$$corner \
+	      $(STA) scripts/handoff_sta.tcl 2>&1 | tee $(TRIAL_DIR)/logs/$${view}_$${mode}_$${corner}.log" \
+	      || { echo "handoff-trial: $$view of mode $$mode at $$corner failed"; status=1; continue 2; }; \
+	  done; \
+	done; \
+	compared=""; \
+	for pair in $(TRIAL_TIMING); do \
+	  test -s $(TRIAL_DIR)/compare_$${pair/:/_}.txt && compared="$$compared $(TRIAL_DIR)/compare_$${pair/:/_}.txt"; \
+	done; \
+	if [ -n "$$compared" ]; then \
+	  awk 'FNR > 1 || NR == 1' $$compared > $(TRIAL_DIR)/compare.txt; \
+	  echo "== worst port slacks in ps, model against netlist"; \
+	  cat $(TRIAL_DIR)/compare.txt; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "handoff-trial failed"; else echo "handoff-trial: every view read"; fi; \
+	exit $$status

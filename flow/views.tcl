@@ -85,15 +85,17 @@ if {$view eq "sdc"} {
   puts "views: wrote $handoff_dir/etu_$mode.sdc"
 }
 
-# Timing model of one corner in functional mode.
+# Timing model of one corner and mode.
 # Each corner gets a session of its own, because with several corners loaded the fast model gets slow clock-to-output arcs.
 # The SDC is read without its driving cell, which the model would otherwise count into every input arc.
 if {$view eq "lib"} {
   set corner $::env(ETU_CORNER)
+  set mode $::env(ETU_MODE)
+  set model [expr {$mode eq "func" ? "etu_$corner" : "etu_${mode}_$corner"}]
   read_kit $corner
   read_db $final_db
   read_spef $final_spef
   read_sdc $::env(ETU_VIEW_SDC)
-  write_timing_model -library_name etu_$corner -cell_name etu $handoff_dir/etu_$corner.lib
-  puts "views: wrote $handoff_dir/etu_$corner.lib"
+  write_timing_model -library_name $model -cell_name etu $handoff_dir/$model.lib
+  puts "views: wrote $handoff_dir/$model.lib in mode $mode"
 }

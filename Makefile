@@ -14,16 +14,26 @@ include model/model.mk
 # The project's own checks on the routed block, beside the signoff command
 OWN_CHECKS := check-layout scan-sim xsim
 
-.PHONY: ci ci-function ci-early lint signoff
+CI_MODES := func shift
 
-# checks of every landing
-ci: ci-function place check-floorplan ci-early
+.PHONY: ci ci-function ci-early $(CI_MODES:%=ci-floorplan-%) lint signoff
 
+# Checks of every landing. The function checks need only the sources, so they run beside the flow,
+# and the floorplan check of each mode runs beside the early sign-off once placement is done.
+ci:
+	$(MAKE) --no-print-directory -j 4 -k ci-function $(CI_MODES:%=ci-floorplan-%) ci-early
+
+# Clear MAKEFLAGS for signoff, which builds the bench with a make and job count of its own
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	MAKEFLAGS= $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+# check-floorplan, one session a mode
+$(CI_MODES:%=ci-floorplan-%): ci-floorplan-%: place
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) 'ETU_CHECK_SDC=constraints/etu_$*.sdc $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_$*.log'
 
 ci-early: place
-	$(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/ci-early
+	MAKEFLAGS= $(SIGNOFF) --early $(FLOW_DIR)/3_place.odb --out build/signoff/ci-early
 
 lint:
 	verilator --lint-only -Wall --top-module etu $(ETU_RTL) tb/models/*.sv

@@ -1,0 +1,68 @@
+CI time, runs ci-before and ci-after
+====================================
+
+CI runs ``bash .ci/run``, which runs ``make ci``: the function checks of ``signoff`` (``--only lock,design,bench,mutants,coverage``), the flow through placement, the floorplan and scan check in both modes, and ``signoff --early`` on the placed database.
+The specification aims at 20 minutes.
+Both runs below were rehearsals in a fresh clone with an empty build folder and an empty HOME, started as CI starts it (``env -i PATH FLOW_HOME PDK_ROOT HOME=<empty> bash .ci/run``), with every output line stamped.
+Both ran beside an 8-thread detailed route of the block, so their times are loaded figures, and ci-after was the more loaded of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start and end
+     - Commit
+     - Result
+   * - ci-before
+     - 13:24:39 to 14:02:54
+     - b2716d7, with the locked limits
+     - exit 0, 38:15
+   * - ci-after
+     - 14:45:11 to 15:14:39
+     - b2716d7, with the locked limits and the CI targets of bc1d7f5
+     - exit 0, 29:28
+
+.. list-table:: Time by part (minutes and seconds)
+   :header-rows: 1
+
+   * - Part
+     - ci-before
+     - ci-after
+   * - ``signoff`` function checks (design 9 s, bench 50 s, coverage 55 s, mutants 276 s before)
+     - 4:37
+     - 5:29, beside the flow
+   * - synthesis and its database
+     - 5:55
+     - 6:00
+   * - floorplan
+     - 0:22
+     - 0:27
+   * - global placement
+     - 16:39
+     - 18:52
+   * - of which the first timing-driven rebuffering, on one core
+     - 12:06
+     - 14:10
+   * - scan stitching and detailed placement
+     - 1:18
+     - 1:17
+   * - floorplan and scan check, func and shift
+     - 3:18 and 3:12
+     - 2:42 and 2:44, side by side
+   * - ``signoff --early``
+     - 2:46
+     - 2:38, beside the checks
+   * - whole CI
+     - 38:15
+     - 29:28
+
+The change runs the parts side by side (``make -j 4 -k``): the function checks need only the sources and run beside synthesis and placement, and the floorplan check of each mode runs beside ``signoff --early`` once placement is done.
+Every part still runs with the same command, thread count and result: placement read setup WNS -76.1 ps, TNS -215.2 ps and hold WNS +11.2 ps in both runs, and all 15 floorplan checks passed in each mode.
+
+A run of ``flow/place.tcl`` alone with 14 threads gave the same placement in 20:04, since the rebuffering pass runs on one core, so CI keeps the flow's 8 threads and its placement stays the flow's own.
+
+The 20-minute aim is not reached.
+The critical path is now synthesis, global placement, detailed placement and the slowest check, and global placement alone takes over 16 minutes, 12 of them in the timing-driven placer's first rebuffering pass.
+Shortening that pass changes the placement and with it every later stage, so it waits for a full rebuild of the block.
+Each floorplan check spends about 2 minutes 20 seconds of its 3 on the supply check.
+No run was timed on an idle machine.

@@ -4,7 +4,8 @@ CI time, runs ci-before and ci-after
 CI runs ``bash .ci/run``, which runs ``make ci``: the function checks of ``signoff`` (``--only lock,design,bench,mutants,coverage``), the flow through placement, the floorplan and scan check in both modes, and ``signoff --early`` on the placed database.
 The specification aims at 20 minutes.
 Both runs below were rehearsals in a fresh clone with an empty build folder and an empty HOME, started as CI starts it (``env -i PATH FLOW_HOME PDK_ROOT HOME=<empty> bash .ci/run``), with every output line stamped.
-Both ran beside an 8-thread detailed route of the block, so their times are loaded figures, and ci-after was the more loaded of the two.
+All three ran beside an 8-thread detailed route of the block, so their times are loaded figures, and ci-after was the more loaded of the first two.
+Run ci-2e60b7c is the rehearsal of the committed CI (``bash .ci/run`` in a clean clone, empty HOME), timed as a whole only.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,10 @@ Both ran beside an 8-thread detailed route of the block, so their times are load
      - 14:45:11 to 15:14:39
      - b2716d7, with the locked limits and the CI targets of bc1d7f5
      - exit 0, 29:28
+   * - ci-2e60b7c
+     - 15:48 to 16:13
+     - 2e60b7c, as committed
+     - exit 0, 24:56
 
 .. list-table:: Time by part (minutes and seconds)
    :header-rows: 1

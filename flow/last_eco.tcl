@@ -5,6 +5,7 @@ source flow/setup.tcl
 source flow/closure.tcl
 source flow/report.tcl
 source flow/trunks.tcl
+source flow/eco_lib.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(NUM_CORES)
@@ -120,8 +121,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Unroute every net whose pins changed or moved
+# Unroute every net whose pins changed or moved, and the nets of the cells beside them
 set touched {}
+set changed {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -132,6 +134,7 @@ foreach inst [[block] getInsts] {
     }
     dict unset before $name
   }
+  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -144,6 +147,11 @@ foreach name [dict keys $before] {
     dict set touched $net_name 1
   }
 }
+set neighbours [neighbour_nets $changed [dbu 0.5] [dbu 0.27]]
+foreach net_name $neighbours {
+  dict set touched $net_name 1
+}
+puts "eco: [llength $changed] cells changed, [llength $neighbours] nets of their neighbours"
 set unrouted 0
 foreach net_name [dict keys $touched] {
   set net [[block] findNet $net_name]

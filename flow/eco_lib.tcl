@@ -30,3 +30,28 @@ proc neighbour_nets {changed margin_x margin_y} {
   }
   return [dict keys $nets]
 }
+
+# Signal nets of every cell on the given nets.
+# A pin on a rerouted net loses its access points to the wires of its own cell's other nets (DRT-1231), so those are routed again too.
+proc sibling_nets {net_names} {
+  set nets [dict create]
+  foreach name $net_names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      foreach sibling [$inst getITerms] {
+        set other [$sibling getNet]
+        if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND CLOCK}} {
+          dict set nets [$other getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}

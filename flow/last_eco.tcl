@@ -121,7 +121,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Unroute every net whose pins changed or moved, and the nets of the cells beside them
+# Unroute every net whose pins changed or moved, the other nets of the cells on those nets, and the nets of the cells beside them
 set touched {}
 set changed {}
 foreach inst [[block] getInsts] {
@@ -147,11 +147,12 @@ foreach name [dict keys $before] {
     dict set touched $net_name 1
   }
 }
+set siblings [sibling_nets [dict keys $touched]]
 set neighbours [neighbour_nets $changed [dbu 0.5] [dbu 0.27]]
-foreach net_name $neighbours {
+foreach net_name [concat $siblings $neighbours] {
   dict set touched $net_name 1
 }
-puts "eco: [llength $changed] cells changed, [llength $neighbours] nets of their neighbours"
+puts "eco: [llength $changed] cells changed, [llength $siblings] nets of the cells on their nets, [llength $neighbours] nets of their neighbours"
 set unrouted 0
 foreach net_name [dict keys $touched] {
   set net [[block] findNet $net_name]

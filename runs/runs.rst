@@ -114,6 +114,30 @@ Area is standard-cell area without taps, in um2.
      - 0 router markers
      - 12,170
 
+   * - route-9c9a570
+     - 9c9a570, RTL of 2196cfa, from the clock tree of route-e4274a9
+     - 32
+     - clock route, global route with repair, detailed route
+     - 86,844 placed
+     - -36.1 (extracted, SS)
+     - -237.9
+     - -7.8 (extracted)
+     - 0
+     - 0 router markers
+     - 12,561 with taps
+
+   * - eco-ebe1650 and eco-3afd014
+     - ebe1650 and 3afd014, from the detailed route of route-9c9a570
+     - 32
+     - routed ECO, stopped in its detailed route (DRT-1231)
+     - 86,897 placed
+     - +6.0 (repair's estimate)
+     - 0.0
+     - +5.0 (repair's estimate)
+     - 0
+     - not finished
+     - not finished
+
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
 Its worst paths are read in ``runs/groute-trial.rst``.
@@ -123,6 +147,9 @@ Records of the runs that decided something:
 * ``runs/synth-depth.rst``: the window depth from the first synthesis.
 * ``runs/place-merge.rst``: the merge's egress queue and closed flag after the first placement.
 * ``runs/groute-trial.rst``: overflow and setup at the trial global route.
+* ``runs/trunks.rst``: the clock route of the trunks, the clock-layer figures after the detailed route, and the routed ECOs of the new route.
+* ``runs/ci-time.rst``: CI time by part, before and after the parallel CI targets.
+* ``runs/handoff.rst``: the trial of the hand-off views.
 * ``runs/closure.rst``: the first pass to GDS, stage by stage, and the routed ECO.
 * ``runs/signoff-e4274a9.rst``: the whole sign-off run on that block and the own checks.
 * ``runs/signoff-7bd1615.rst``: the whole sign-off run after the routed ECO, from ``make signoff``.

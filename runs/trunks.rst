@@ -1,0 +1,132 @@
+Clock trunks on M5 and M6
+#########################
+
+Run route-9c9a570 takes the clock-tree stage of run route-e4274a9, whose inputs have not changed since (the stage keys hash their content), through the global and detailed route of commit 9c9a570 with eight threads.
+The global route stage took 9 minutes and the detailed route 111 minutes (peak about 31 GB, beside two CI rehearsals).
+The routed ECOs that followed are described at the end.
+
+Global route
+============
+
+At the old global route, 235 guides of 15 trunk nets lay off M5 and M6 beyond a via stack at a pin, most of them runs of up to 14 um on M4.
+Thirteen of those nets had horizontal runs in gcell rows that an M6 strap pair fills.
+The router plans each net in two dimensions over every layer's capacity, so it ran those nets along the strap rows, and its layer assignment then put the runs on M4, below the clock range, without counting an overflow.
+The two port nets (``tclk`` and ``pclk``) ran on M4 because the router lets a net with a port use the port's layer throughout, and both clock pins are on M4.
+
+The route stage now routes the trunks first, in a session of their own (``flow/clock_route.tcl``).
+It keeps the 181 trunk nets, routes them on M5 and M6 alone with the gcells under every strap closed on its own layer, and takes the clock pins up to M6 for that route, adding via guides from M4 at each port's gcell.
+The signal route and its repair then run as before, with the tree cells held in place so that the trunks keep their route, and the trunks take the guides of the clock route at the end of the stage.
+The stage stops if a trunk guide lies off M5 and M6 other than at a pin's gcell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Trunk guides off M5 and M6 beyond pin access
+     - Trunk wire in the clock route
+     - Setup WNS after repair (ps)
+     - Hold WNS (ps)
+   * - route-e4274a9
+     - 235 on 15 nets
+     - not routed apart
+     - -34.9
+     - +9.8
+   * - route-9c9a570
+     - 0
+     - 11,136 um, 92 overflows at pins under straps
+     - -31.5
+     - +9.8
+
+The check was seen to fail on the old database before it was relied on::
+
+    clock trunks: 181 nets, 12758 guides, 235 off M5 and M6 beyond pin access
+    ...
+    clock trunks: 181 nets, 13463 guides, 0 off M5 and M6 beyond pin access
+
+Detailed route
+==============
+
+The detailed route followed the trunk guides much more closely than before, but the router is free to leave a guide's layer, and it did so in three ways.
+The own check (``scripts/check_layout.tcl``, run on ``5_2_route.odb``) counts every trunk shape off M5 and M6 that lies farther than 0.32 um from one of its net's pins, the reach of a via stack that the specification derives from the clock cells' pins and the kit's rules.
+
+The check found 312.0 um of such wire in 1,620 shapes on 160 of the 181 trunk nets.
+A separate reading of the same database sorted the shapes of the 179 trunks between tree cells by their distance from the nearest cell pin (it measures a wire with its end extensions, so its lengths run about 4% over the check's):
+
+.. list-table:: Trunk shapes off M5 and M6 beyond 0.32 um of a cell pin
+   :header-rows: 1
+
+   * - Distance from the pin
+     - Shapes
+     - Wire (um), M2 / M3 / M4 / M7
+     - What they are
+   * - 0.32 to 0.5 um
+     - 1,157
+     - 12.4 / 60.3 / 96.7 / 0
+     - via stacks that climb on M3 or cross on M4 to a free M4 or M5 track, past other nets' wires
+   * - 0.5 to 1 um
+     - 257
+     - 10.5 / 9.8 / 53.5 / 0.2
+     - the same, farther out
+   * - over 1 um
+     - 186
+     - 7.4 / 19.3 / 51.1 / 3.7
+     - short dips to M4 or hops to M7 where a trunk crosses a strap or another net, and a few runs of up to 8 um
+
+The old block of run eco-1e6c93d, read with the same reach, had 535.7 um on the same nets, so the clock route took off the long M4 runs, but the detailed router's own pin access and detours remain.
+
+Timing after the detailed route
+===============================
+
+The ECO stage reads the routed block from a SPEF of a separate extraction, at SS for setup and SS and FF for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Router markers
+   * - route-e4274a9
+     - -35.0
+     - -153.3
+     - -7.0
+     - 0
+   * - route-9c9a570
+     - -36.1
+     - -237.9
+     - -7.8
+     - 0
+
+The worst setup path is the same as before: it starts at a transmitter's word-phase register (``g_link[0].u_link_tx.phase[0]``), passes three fan-out buffers of 73, 77 and 53 ps into the CRC tree, and ends at ``crc_acc[4]``.
+Its launch clock arrives at 367.7 ps and its capture clock at 309.7 ps, because the two flops hang on opposite halves of the tree below the root (``clkbuf_1_1`` against ``clkbuf_1_0``), so that only the root's 10.4 ps come back as common-path pessimism, and the launch leaf buffer drives a heavy leaf (59 ps against 37).
+Margin on this path is limited by that fan-out of the phase select, by the 58 ps between the two leaves, and by the 30 ps of setup uncertainty.
+The routed ECO's repair resizes cells on it (from -36.1 to +6.0 ps in its own estimate), and the buffering it tries fails on the phase register's net (RSZ-0075).
+
+Routed ECOs
+===========
+
+The first routed ECO (``flow/eco.tcl``) found the same classes of miss as on the old route and repaired them: 3 port buffers, 37 slew misses fixed by 35 buffers, 9 cells resized and 2 pins swapped for setup (-36.1 to +6.0 ps), 16 hold buffers (-14.1 to +5.0 ps), with its trunk check at 0 after the incremental global route.
+The trunk guides needed no lifting, so that step is gone, and the stage stops instead if its reroute takes a trunk guide off M5 and M6.
+
+Its detailed route did not finish, twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets rerouted
+     - Result
+   * - eco-ebe1650
+     - 121 touched, 67 unrouted
+     - stopped with DRT-1231 in the second pass, after 50 minutes (988 markers after the first)
+   * - eco-3afd014
+     - 684 touched, with the nets of every cell beside a changed one
+     - stopped with DRT-1231 on the same pin in the second pass, after 55 minutes (3,054 markers after the first)
+
+Both stopped on the same pin::
+
+    [ERROR DRT-1231] Pin g_link\[0\].u_link_tx.rd_data\[0\]$_DFFE_PP_/SE does not have access point
+
+The pin's net (``net11195``, a scan-enable net of 50 pins) is rerouted by the ECO, and the cell's other nets, which stay routed, take the pin's access points.
+Run eco-da3b69b unroutes the other nets of every cell on a rerouted net as well.

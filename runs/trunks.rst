@@ -74,6 +74,17 @@ A separate reading of the same database sorted the shapes of the 179 trunks betw
 
 The old block of run eco-1e6c93d, read with the same reach, had 535.7 um on the same nets, so the clock route took off the long M4 runs, but the detailed router's own pin access and detours remain.
 
+Check of the reach
+==================
+
+With the reach cut from 1 um to 0.32 um, the bad input of the clock-layer check (``scripts/check_bad.tcl``, case ``clock_layers``) now adds a 0.5 um M4 run 0.4 um beside the output pin of a trunk driver, where the old reach would have passed it.
+On a copy of the block of eco-1e6c93d the check caught it, one problem and 0.5 um more than on the block itself::
+
+    bad: M4 run added to clknet_0_tclk at (85.54, 152.955) um
+    FAIL clock_layers: 1701 problems 181 trunk and 1443 leaf nets, 536.2 um of trunk wire off M5 and M6
+
+against ``FAIL clock_layers: 1700 problems ..., 535.7 um`` on the block, which fails the rule by itself, so no copy of a passing block was available.
+
 Timing after the detailed route
 ===============================
 

@@ -5,7 +5,6 @@ source flow/setup.tcl
 source flow/closure.tcl
 source flow/report.tcl
 source flow/trunks.tcl
-source flow/eco_lib.tcl
 
 set ::clock_tree_built 1
 set_thread_count $::env(NUM_CORES)
@@ -121,9 +120,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Unroute every net whose pins changed or moved, the other nets of the cells on those nets, and the nets of the cells beside them
+# Unroute every net whose pins changed or moved
 set touched {}
-set changed {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -134,7 +132,6 @@ foreach inst [[block] getInsts] {
     }
     dict unset before $name
   }
-  lappend changed $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -147,12 +144,6 @@ foreach name [dict keys $before] {
     dict set touched $net_name 1
   }
 }
-set siblings [sibling_nets [dict keys $touched]]
-set neighbours [neighbour_nets $changed [dbu 0.5] [dbu 0.27]]
-foreach net_name [concat $siblings $neighbours] {
-  dict set touched $net_name 1
-}
-puts "eco: [llength $changed] cells changed, [llength $siblings] nets of the cells on their nets, [llength $neighbours] nets of their neighbours"
 set unrouted 0
 foreach net_name [dict keys $touched] {
   set net [[block] findNet $net_name]

@@ -126,8 +126,8 @@ Area is standard-cell area without taps, in um2.
      - 0 router markers
      - 12,561 with taps
 
-   * - eco-ebe1650 and eco-3afd014
-     - ebe1650 and 3afd014, from the detailed route of route-9c9a570
+   * - eco-ebe1650, eco-3afd014 and eco-da3b69b
+     - ebe1650, 3afd014 and da3b69b, from the detailed route of route-9c9a570
      - 32
      - routed ECO, stopped in its detailed route (DRT-1231)
      - 86,897 placed

@@ -134,10 +134,16 @@ Its detailed route did not finish, twice:
    * - eco-3afd014
      - 684 touched, with the nets of every cell beside a changed one
      - stopped with DRT-1231 on the same pin in the second pass, after 55 minutes (3,054 markers after the first)
+   * - eco-da3b69b
+     - 1,646 touched, with the other nets of every cell on a rerouted net as well
+     - stopped with DRT-1231 on the same pin in the second pass, after 58 minutes (5,726 markers after the first)
 
-Both stopped on the same pin::
+All three stopped on the same pin::
 
     [ERROR DRT-1231] Pin g_link\[0\].u_link_tx.rd_data\[0\]$_DFFE_PP_/SE does not have access point
 
-The pin's net (``net11195``, a scan-enable net of 50 pins) is rerouted by the ECO, and the cell's other nets, which stay routed, take the pin's access points.
-Run eco-da3b69b unroutes the other nets of every cell on a rerouted net as well.
+On the detailed route the pin belongs to ``net11195``, a scan-enable net of 50 pins, and it had one preferred access point there.
+The router's pin access at the start of each ECO route finished without a warning, and the error comes when the second pass reroutes that net.
+Neither wider set of unrouted nets changed it, so the cause is not the wiring of the neighbours or of the cell's own nets, and the two widenings were taken out again (commit ecf9b71).
+The routed ECO of the new route is therefore open, and so are the stages after it: the flow at this commit builds no GDS, and the last complete block is still that of run eco-1e6c93d.
+The next attempt should read the pin's access points in the ECO's own session before its detailed route, since the ECO's repair may have put a cell or a new net at the pin.

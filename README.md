@@ -9,7 +9,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 The block is **not signed off**.
 `signoff` gives SIGNOFF PASS on the routed block of run eco-1e6c93d in both modes at every corner, but the project's clock-layer check fails on it (`signoff/pending`).
 The route stage now routes the clock trunks first, on M5 and M6 alone, and the detailed route that follows (run route-9c9a570) cuts the trunk wire off those layers from 535.7 to 312.0 um, counted beyond the 0.32 um reach of a pin's via stack.
-The routed ECO of the new route has not finished yet: its detailed route stops on a pin without access (DRT-1231, `runs/trunks.rst`), so the block figures below still come from run eco-1e6c93d, which the flow of commit 1e6c93d built.
+The routed ECO of the new route does not finish: its detailed route stops on a pin without access (DRT-1231, `runs/trunks.rst`), so the block figures below still come from run eco-1e6c93d, which the flow of commit 1e6c93d built.
 
 ## Targets and results
 
@@ -69,7 +69,7 @@ Closed:
 Open:
 
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and after the detailed route of route-9c9a570 the trunks still carry 312.0 um of wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack. Most of it lies within 0.5 um of a pin, where a via stack climbs past other nets' wires to a free M4 or M5 track, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. This is the first attempt at the detailed route; the check's reach is derived from the cells' pins and the kit's rules, not from what the router does.
-* The routed ECO of the new route stops with DRT-1231 on a scan-enable pin whose access points the wires of its cell's other nets take. Run eco-da3b69b reroutes those nets too; until an ECO finishes, the flow at the head of `main` builds no GDS, and `make signoff` fails.
+* The routed ECO of the new route stops in its detailed route with DRT-1231 on one scan-enable pin, in three runs, also with the nets of the neighbours and of the pin's own cell rerouted (`runs/trunks.rst`). Until an ECO finishes, the flow at the head of `main` builds no GDS, and `make signoff` fails after the detailed route.
 * The block has not been built by one `make signoff` from an empty build folder at a single commit: eco-1e6c93d reused the detailed route of an earlier commit.
 * CI takes about 25 minutes against the aim of 20 (`runs/ci-time.rst`): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 

@@ -146,4 +146,6 @@ On the detailed route the pin belongs to ``net11195``, a scan-enable net of 50 p
 The router's pin access at the start of each ECO route finished without a warning, and the error comes when the second pass reroutes that net.
 Neither wider set of unrouted nets changed it, so the cause is not the wiring of the neighbours or of the cell's own nets, and the two widenings were taken out again (commit ecf9b71).
 The routed ECO of the new route is therefore open, and so are the stages after it: the flow at this commit builds no GDS, and the last complete block is still that of run eco-1e6c93d.
-The next attempt should read the pin's access points in the ECO's own session before its detailed route, since the ECO's repair may have put a cell or a new net at the pin.
+A session that repeats the ECO of commit ecf9b71 up to its detailed route shows that the repair leaves the flop and its nets alone: no changed cell lies within 3 um of it, and ``net11195`` (driven by ``place11196``, a BUFx5) is neither touched nor unrouted.
+The router therefore rips that net up itself, in its second pass, to clear markers elsewhere on it, and then finds no access point for a pin that had one in the detailed route.
+The next attempt should read that pin's access points in the ECO's own session after the router's pin access, and keep the stored access points of unchanged cells (``-no_pin_access`` with access computed only for new cells) or unroute the wires that cover the pin.

@@ -24,8 +24,8 @@ GROUTE_INPUTS := $(FLOW_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/clock_route.tcl flow/route.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/5_4_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 
 # GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
@@ -135,12 +135,14 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) '$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log'
+	flow/eco_route.sh 5_3_eco
 	@test $@ -nt $<
 
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) 'ETU_EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/last_eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log'
+	flow/eco_route.sh 5_4_eco
 	@test $@ -nt $<
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.key

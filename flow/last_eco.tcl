@@ -156,10 +156,5 @@ puts "eco: [dict size $touched] nets touched, $unrouted unrouted, [llength [dict
 global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
 check_trunk_guides [clock_trunk_nets]
 
-# Route the changed nets
-if {$unrouted > 0} {
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  detailed_route -output_drc $report_dir/5_4_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-}
-save_stage 5_4_eco
+# The changed nets are routed in a session of its own (flow/eco_route.sh)
+save_stage 5_4_eco_placed

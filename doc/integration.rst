@@ -1,8 +1,14 @@
-Integration notes
+Integration guide
 #################
 
-``etu`` is delivered as a flat, routed ASAP7 hard block of 191.376 x 306.202 um.
-You build its hand-off views with ``make handoff``, which first builds the block to GDS if needed, and find them in ``build/handoff``:
+``etu`` is a flat, routed ASAP7 hard block of 191.376 x 306.202 um that you place four times on the chip, once per quadrant.
+This guide tells you what to connect, how to clock and reset the block, and what the top must hold so that the block keeps its own timing and IR-drop margins.
+Every figure names the run that measured it, and the runs are described in ``runs/``.
+
+Views
+=====
+
+You build the hand-off views with ``make handoff``, which first builds the block to GDS if needed, and find them in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -24,42 +30,104 @@ You build its hand-off views with ``make handoff``, which first builds the block
    * - ``etu_shift_ss.lib``, ``etu_shift_ff.lib``
      - timing models of mode ``shift`` at SS and FF
    * - ``clock_layers.txt``, ``layout_checks.txt``
-     - each clock net's routed wire by layer, and the checks of utilization, SLVT share, clock layers, padding and reserved tracks, copied by ``make signoff`` from its own checks
+     - each clock net's routed wire by layer, and the checks of utilization, SLVT share, clock layers, padding and reserved tracks on the same routed block
 
 Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model gets the slow corner's clock-to-output arcs.
 The models are written from the functional constraints without their driving cell, since the model would otherwise count that cell into every input arc.
 The SRAM timing inside the models rests on the fakeram macros' typical-only view, so the models are estimates.
-
-The shift models are written in the same way from the shift constraints, which hold ``scan_en`` and ``test_mode`` high, and serve the top's timing of its scan shift paths through ``scan_in`` and ``scan_out``.
-Their arcs at the scan ports are the same as in the functional models, because the kit's scan flops check both data inputs whatever ``scan_en`` holds, so the shift period and budgets come only from the constraints that you read at the top.
-They differ at the resets, which ``test_mode`` takes past the synchronizers, so ``tclk_rst_n`` and ``presetn`` have arcs to both clocks.
-Every model holds ``scan_en`` and ``test_mode`` constant and has no arc on them, so no view times a change of ``scan_en`` between shift and capture.
 ``make handoff-trial`` reads the abstract and each model as a top would and compares the models with the routed netlist (``runs/handoff.rst``).
 
 Pins and layers
 ===============
 
-Fabric pins sit on M4 and M6 in the middle 70% of the west edge.
-Link pins sit on M3 and M5, links 0 and 1 on the north edge and links 2 and 3 on the south edge, each above or below its own channel.
-APB, clocks, resets and test pins are on the east edge, with ``tclk`` and ``pclk`` at mid height.
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Placement
+   * - west
+     - ``fab_``
+     - M4 and M6
+     - middle 70% of the edge
+   * - north
+     - ``link0_``, ``link1_``
+     - M3 and M5
+     - each link above its own channel
+   * - south
+     - ``link2_``, ``link3_``
+     - M3 and M5
+     - each link below its own channel
+   * - east
+     - APB, ``tclk``, ``pclk``, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - ``tclk`` and ``pclk`` at mid height
+   * - over the core
+     - ``VDD``, ``VSS``
+     - M9
+     - straps across the block
+
 The block routes signals on M2 to M7 and never uses M8 or M9 for signals.
-Every fourth M7 track over the block is kept free of shapes, so that the top can route over the block on those tracks.
+Every fourth M7 track over the block is kept free of shapes, so that you can route over the block on those tracks.
 The abstract leaves each of them open in its M7 obstruction, 96 nm wide, which is a wire and its spacing on both sides.
 
 Power
 =====
 
-The block's supplies are ``VDD`` and ``VSS``, with pins on M9 straps.
-The grid uses M1 and M2 rails, M5 and M6 straps and M8 and M9 straps, and its static drop stays within 2% per rail when fed over the M9 straps.
-You must connect every M9 strap of the block to the chip's grid.
+The supplies are ``VDD`` and ``VSS``.
+Their pins are the block's M9 straps, 1.6 um wide, in pairs of ``VDD`` and ``VSS`` 3.8 um apart, one pair every 10.8 um.
+Inside the block they feed M8 straps, M6 and M5 strap pairs every 5.4 um, and M1 and M2 rails every 0.54 um, and the macros join the M5 straps through their M4 pins.
+Connect every M9 strap of the block to the chip's grid from above, since the block's grid was analysed with a source on each of them.
 
-Clocks and port timing
-======================
+The specification allows 2% of static IR drop per rail, and the drops of the levels add.
+With every M9 strap held at the supply, the block's own worst drop is 1.44% on ``VDD`` and 1.16% on ``VSS`` (run signoff-c1f6d8e), at the ``tclk`` leaf buffers near the block's middle.
+So your grid must deliver the supply to the block's M9 straps within the rest of the budget, 0.56% on ``VDD`` and 0.84% on ``VSS`` if the chip allows 2% in all.
 
-``tclk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, each with its own tree inside the block.
-The block's port budgets count from the mean arrival of its own clock at its registers, so the top must balance its clock to that arrival:
+Clocks
+======
 
-.. list-table::
+``tclk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other, and each has its own tree inside the block.
+In mode ``shift`` both run at 100 MHz.
+The block's port budgets count from the mean arrival of its own clock at its registers, so you must balance your clock at each port to that arrival.
+The insertion delays below are the smallest and largest that the timing models give, and the routed netlist's mean arrival at the registers that the budgets count from, with the SDC's buffer on the clock port (run handoff-eco-c1f6d8e):
+
+.. list-table:: Insertion delay in ps
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Model, smallest to largest
+     - Netlist, mean arrival
+   * - ``tclk``
+     - SS
+     - 260.1 to 325.0
+     - 333.7
+   * - ``tclk``
+     - TT
+     - 200.3 to 251.4
+     - 247.3
+   * - ``tclk``
+     - FF
+     - 165.4 to 208.8
+     - 197.9
+   * - ``pclk``
+     - SS
+     - 56.0 to 65.7
+     - 74.1
+   * - ``pclk``
+     - TT
+     - 41.9 to 50.0
+     - 54.8
+   * - ``pclk``
+     - FF
+     - 33.9 to 41.1
+     - 43.6
+
+Ports and timing
+================
+
+.. list-table:: Port budgets
    :header-rows: 1
 
    * - Ports
@@ -88,15 +156,102 @@ The block's port budgets count from the mean arrival of its own clock at its reg
      - 4,500
 
 Every minimum delay is 0 ps.
-Since the budgets count from the clock at the registers, the timing models put the block's clock insertion delay into the port checks.
-In run eco-1e6c93d the models give ``tclk`` an insertion delay of 282 to 351 ps at SS and 172 to 219 ps at FF, and the largest input hold requirements at the ``tclk`` pin are 214 ps at SS and 145 ps at FF (scan inputs), 206 ps at SS for the fabric (``fab_tx_data[164]``) and 205 ps at SS for the links (``link2_rx_valid``).
-A top that clocks its launching flops from the same source as ``tclk`` with less insertion delay than the block must add that hold on these paths.
 Inputs are constrained as driven by a ``BUFx2_ASAP7_75t_L``, and outputs with a load of 2 fF.
-``tclk_rst_n`` and ``presetn`` are asynchronous at the pins and are synchronized inside the block.
+In mode ``shift`` the scan ports have a 10 ns period and budgets of 5,000 ps.
+
+A top that launches into the block from flops with less clock insertion than the block's must add the difference as hold on those paths.
+The largest input hold requirements at the clock pin are:
+
+.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of run eco-c1f6d8e
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``link0_`` to ``link3_``
+     - ``tclk``
+     - 205.6 (``link2_rx_valid``)
+     - 161.9 (``link1_rx_ctrl``)
+     - 139.1 (``link1_rx_ctrl``)
+   * - ``fab_``
+     - ``tclk``
+     - 206.1 (``fab_tx_data[167]``)
+     - 165.7
+     - 143.1
+   * - ``scan_in`` of chains 0 to 14
+     - ``tclk``
+     - 213.6 (``scan_in[3]``)
+     - 169.3
+     - 143.8 (``scan_in[1]``)
+   * - ``apb_``
+     - ``pclk``
+     - 9.3 (``apb_pwdata[5]``)
+     - 12.0
+     - 14.2
+   * - ``scan_in[15]``
+     - ``pclk``
+     - none
+     - none
+     - none
+
+These come from the models' hold arcs, which read about 16 ps below the routed netlist at ``link2_rx_valid`` (``runs/handoff.rst``).
+
+The models read 25 to 93 ps more slack at the ``tclk`` ports than the routed netlist under ideal clocks (``runs/handoff.rst``), so sign off the top against the netlist and SPEF where the margin is small.
+
+Resets
+======
+
+``tclk_rst_n`` and ``presetn`` are active low and asynchronous at the pins, and each is synchronized inside the block in its own domain.
+Hold them for at least:
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``tclk_rst_n``
+     - 64 ``tclk`` cycles, and longer than the one-way link latency outside the block
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+   * - both together
+     - the longer of the two
+
+The block samples ``CONFIG`` during a ``tclk`` reset, so a change of ``CONFIG`` takes effect at the next ``tclk_rst_n``.
+A ``presetn`` alone resets the registers and the APB interface while traffic runs on.
+An APB access that needs the ``tclk`` domain while ``tclk_rst_n`` is asserted completes with ``apb_pslverr``.
+
+Link start-up
+=============
+
+The four links of a chip start together after ``tclk_rst_n`` ends.
+Each transmitter sends INIT words in every cycle, at least 64 of them, and starts its normal traffic once its receiver has taken the peer's INIT with the peer's seen bit set, or any good non-INIT word.
+Release ``tclk_rst_n`` on every chip of the system in the same reset, since a reset of one chip alone raises ``ERROR.link_down`` at its running peers and stops those links until their own ``tclk_rst_n``.
+A link whose peer is disabled in ``CONFIG.peer_enable`` sends nothing.
 
 Test
 ====
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, and mode ``func`` holds both at 0.
-The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``tclk`` and chain 15 on ``pclk``, each with at most 1,000 flops.
-The scan flops have only an inverted output, so a chain inverts the bits that you shift through it an odd or even number of times, as ``make scan-sim`` records for each chain.
+``test_mode`` opens every clock gate and takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly.
+The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``:
+
+.. list-table:: Scan chains, from ``make scan-sim`` in run signoff-c1f6d8e
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 13
+     - ``tclk``
+     - 826
+   * - 14
+     - ``tclk``
+     - 812
+   * - 15
+     - ``pclk``
+     - 102
+
+The scan flops have only an inverted output, but every chain of this block passes its bits through uninverted, as ``make scan-sim`` records for each chain.
+No view times the change of ``scan_en`` between shift and capture, since both modes hold it constant, so time that path at the top.

@@ -1,5 +1,53 @@
-Hand-off trial handoff-eco-1e6c93d
-##################################
+Hand-off trials
+###############
+
+Trial handoff-eco-c1f6d8e
+=========================
+
+Run handoff-eco-c1f6d8e is ``make handoff-trial`` at commit c1f6d8e on the hand-off views that ``make signoff`` wrote for the block of run eco-c1f6d8e, the block of sign-off run signoff-c1f6d8e.
+It read every view, found the abstract in agreement with ``doc/interface.rst`` (56 ports, 1,205 pins, 748 of 2,991 M7 tracks open), and compared each model with the routed netlist as the first trial below describes.
+
+.. list-table:: Worst port slack in ps, model / netlist, mode func
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - SS
+     - 103.7 / 7.7
+     - 50.9 / 34.1
+     - 247.8 / 207.5
+     - 113.0 / 83.0
+   * - TT
+     - 197.6 / 127.1
+     - 31.9 / 19.2
+     - 340.2 / 313.4
+     - 76.0 / 53.1
+   * - FF
+     - 244.3 / 188.6
+     - 20.3 / 10.0
+     - 371.3 / 348.4
+     - 54.4 / 34.8
+
+As before, every model reads more slack than the netlist: at SS 72 to 96 ps on the ``tclk`` inputs, 21 to 52 ps on the outputs and 6 to 44 ps on the APB ports, and at FF 46 to 56 ps on the ``tclk`` inputs.
+The worst input setup at SS is ``fab_rx_ready`` with 7.7 ps in the netlist.
+The modes ``shift`` at SS and FF give the same hold slacks as ``func``, and setup slacks set by their 10 ns period.
+
+Lines from the log::
+
+    handoff-trial: model insertion of tclk 260.1 to 325.0 ps
+    handoff-trial: netlist mean arrival of tclk 333.7 ps
+    func  SS     fabric in  setup     103.7       7.7      +96.0
+    func  FF     scan   in  hold       60.7      14.9      +45.8
+    handoff-trial: every view read
+
+The insertion delays of every clock and corner and the largest input hold requirements read from these models are in ``doc/integration.rst``.
+What the first trial did not try was not tried here either.
+
+Trial handoff-eco-1e6c93d
+=========================
 
 Run handoff-eco-1e6c93d is ``make handoff-trial`` from the working tree of d7e041b, on a copy of the hand-off views of the block of run eco-1e6c93d, the block that passed sign-off in signoff-74c1684.
 The GDS, abstract, netlist, SPEF, both SDC files and the functional models are those that ``make handoff`` wrote from the ``6_final`` database of that block, with ``flow/views.tcl`` as of 7c6db60.
@@ -8,7 +56,7 @@ The functional model at SS, written again in the same way, came out byte for byt
 The trial took 7 minutes 43 seconds on a shared machine, of which the abstract took 4 seconds, each model about 12 seconds and each netlist session 80 to 90 seconds, with at most 1.1 GB in use.
 
 Abstract
-========
+--------
 
 The abstract and the kit's technology LEF were read into a fresh OpenROAD session with a wrapper netlist, written from the port declarations of ``etu.v``.
 The block was placed at (20.032, 20.000) um in a die of 231.440 x 346.202 um, on the M7 pitch, so that its tracks line up with those of the top.
@@ -25,7 +73,7 @@ Lines from the log::
     handoff-trial: the abstract agrees with the documents
 
 Timing models
-=============
+-------------
 
 Each model was read by ``sta`` into the wrapper, whose ports carry the source constraints of the mode: port budgets, BUFx2 drivers, 2 fF loads, derates and exceptions.
 The wrapper's clocks stay ideal, as in a top before its own clock tree, and the model's own arcs are not derated again, because they already hold the block's derates.
@@ -97,7 +145,7 @@ None of them drives a net, so no loaded net lacks parasitics.
 The SRAM timing inside the models rests on the fakeram macros' typical-only view, so the model figures are estimates.
 
 Not tried
-=========
+---------
 
 * The GDS was not read or merged into a top, and its fakeram macros are empty cells.
 * Nothing was routed over the block. The M7 result compares a wire and its spacing with the obstruction.

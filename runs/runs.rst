@@ -1,7 +1,7 @@
 Runs
 ####
 
-Each row is one run of the flow from a clean build folder at the commit given.
+Each row is one run of the flow at the commit given, from a clean build folder unless the second column names the run whose stages it started from.
 Timing is at the SS corner (0.63 V, 100 C) with scan flops in, 30 ps setup uncertainty, the SDC's 5% derates, and ideal clocks before the clock tree.
 Area is standard-cell area without taps, in um2.
 
@@ -137,6 +137,17 @@ Area is standard-cell area without taps, in um2.
      - 0
      - not finished
      - not finished
+   * - eco-c1f6d8e
+     - c1f6d8e, from the detailed route of route-9c9a570
+     - 32
+     - both routed ECOs, fill, GDS and hand-off views
+     - 86,931 placed
+     - 3.7 (signoff, SS)
+     - 0.0
+     - 8.0 (signoff, FF)
+     - 0
+     - 0 router markers
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -154,3 +165,4 @@ Records of the runs that decided something:
 * ``runs/signoff-e4274a9.rst``: the whole sign-off run on that block and the own checks.
 * ``runs/signoff-7bd1615.rst``: the whole sign-off run after the routed ECO, from ``make signoff``.
 * ``runs/signoff-74c1684.rst``: the whole sign-off run after the last ECO.
+* ``runs/signoff-c1f6d8e.rst``: the whole sign-off run of the block routed with the trunks' clock route, after both routed ECOs.

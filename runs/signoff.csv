@@ -4,16 +4,16 @@ etu,bench_cycles,86115
 etu,bench_inbound_frames_per_cycle,0.8
 etu,bench_outbound_frames_per_cycle,0.8
 etu,bench_replay_cycles,8
-etu,cell_area_um2,12170.2
+etu,cell_area_um2,12170.9
 etu,core_area_um2,56464.7
 etu,die_area_um2,58599.7
 etu,excepted_endpoints,7348
 etu,exceptions,20
-etu,hold_slack_ns,0.007828
+etu,hold_slack_ns,0.007954
 etu,max_delays_ns,11
 etu,period_ns,1
-etu,power_mw,150.99
-etu,setup_slack_ns,0.008326
+etu,power_mw,150.975
+etu,setup_slack_ns,0.003665
 etu,synth_cells,76241
 etu,timed_endpoints,54738
-etu,wire_length_um,791584
+etu,wire_length_um,791757

@@ -148,4 +148,46 @@ Neither wider set of unrouted nets changed it, so the cause is not the wiring of
 The routed ECO of the new route is therefore open, and so are the stages after it: the flow at this commit builds no GDS, and the last complete block is still that of run eco-1e6c93d.
 A session that repeats the ECO of commit ecf9b71 up to its detailed route shows that the repair leaves the flop and its nets alone: no changed cell lies within 3 um of it, and ``net11195`` (driven by ``place11196``, a BUFx5) is neither touched nor unrouted.
 The router therefore rips that net up itself, in its second pass, to clear markers elsewhere on it, and then finds no access point for a pin that had one in the detailed route.
-The next attempt should read that pin's access points in the ECO's own session after the router's pin access, and keep the stored access points of unchanged cells (``-no_pin_access`` with access computed only for new cells) or unroute the wires that cover the pin.
+A second session read that pin on the detailed route: its net reaches the pin's M2 bar at the bar's west end, while the pin's preferred access point lies on its east M1 leg, 1 um away, and the ECO's own pin access gives that pin the same preferred point.
+The router takes a pin into a worker when a wire end of its net lands on the pin inside the worker's box, and stops with DRT-1231 when none of the pin's access points lies in that box, so a wire that reaches a long pin away from its access points stops the router as soon as a worker's edge falls between them.
+The pin's full list of access points could not be read from Tcl or Python, so that the wire's end on the bar is none of them is inferred from the router's source, not shown.
+
+Fix and runs
+------------
+
+The routed ECOs now route in a session of their own (``flow/eco_route.sh`` and ``flow/eco_route.tcl``, commit c1f6d8e).
+Each ECO stage saves its repaired database with the changed nets unrouted, and the route session reads it.
+If the route stops with DRT-1231, the script adds the pin to ``<stage>.unroute`` and starts again, and the next session destroys the wire of that pin's net before it routes, so that the router's first pass routes the net afresh from its guides to an access point.
+It allows three attempts and stops on any other error or on the same pin twice.
+The pattern that takes the pin from the log was run once on the log of a stopped ECO of the previous build, where it returned ``g_link\[0\].u_link_tx.rd_data\[0\]$_DFFE_PP_/SE``.
+
+Run eco-c1f6d8e ran the first ECO stage by hand with the scripts of c1f6d8e and started its route with that pin listed (``flow/eco_route.sh 5_3_eco --resume``), since the three stopped runs above had already shown the first attempt's outcome.
+The repair was the same as before, and the route finished in 52 minutes (peak 32.0 GB) with ``net11195`` destroyed and routed again::
+
+    eco_route: g_link\[0\].u_link_tx.rd_data\[0\]$_DFFE_PP_/SE on net11195: wire destroyed, routed again from its guides
+    [INFO DRT-0199]   Number of violations = 1036.
+    [INFO DRT-0199]   Number of violations = 66.
+    [INFO DRT-0199]   Number of violations = 60.
+    [INFO DRT-0199]   Number of violations = 0.
+    clock trunks: 181 nets, 13463 guides, 0 off M5 and M6 beyond pin access
+
+The last ECO stage then ran inside ``make signoff`` with an empty list and needed no second attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before repair (extracted)
+     - Repair
+     - Route
+   * - 5_3_eco
+     - setup -36.1 ps, TNS -237.9 ps, hold -7.8 ps
+     - 3 port buffers, 35 slew buffers, 9 resized and 2 pin swaps (setup to +6.0 ps), 16 hold buffers (hold to +5.0 ps); 121 nets touched, 67 unrouted
+     - 52 minutes, 1,036 markers after the first pass, 0 after the fourth
+   * - 5_4_eco
+     - setup -7.3 ps, TNS -11.4 ps, hold +5.1 ps
+     - 2 slew buffers (nets split for 1 and 6 loads), 7 cells swapped to a faster flavour and 1 pin swap (setup to +10.2 ps), 31 hold buffers (hold to +8.0 ps); 85 nets touched, 52 unrouted
+     - 55 minutes, 266 markers after the first pass, 0 after the fourth
+
+The block then passed sign-off in run signoff-c1f6d8e (``runs/signoff-c1f6d8e.rst``), with 327.1 um of trunk wire off M5 and M6 by the own check.
+A build from an empty folder would stop its first ECO route once on the same pin and need the second attempt, about 50 minutes more.

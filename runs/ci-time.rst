@@ -71,3 +71,9 @@ The critical path is now synthesis, global placement, detailed placement and the
 Shortening that pass changes the placement and with it every later stage, so it waits for a full rebuild of the block.
 Each floorplan check spends about 2 minutes 20 seconds of its 3 on the supply check.
 No run was timed on an idle machine.
+
+Rehearsal ci-c1f6d8e ran ``bash .ci/run`` in a fresh clone of c1f6d8e with an empty HOME and passed in 27:15 (exit 0).
+It ran beside an 8-thread detailed route and the hand-off trial, so its time is a loaded figure again.
+Bench (15 of 15 items), coverage, mutants and design passed, the floorplan and scan check passed 15 of 15 in each mode, and ``signoff --early`` passed placement, constrained, exceptions and sdc.
+The lock check had nothing to compare in that clone's folder and reported itself not applicable.
+The commits after c1f6d8e change run records, documents and the text of the project's own pending row, and no check that CI runs.

@@ -137,6 +137,17 @@ Area is standard-cell area without taps, in um2.
      - 0
      - not finished
      - not finished
+   * - trunks-9c9a570
+     - working tree of cddd9d2, from the global route of route-9c9a570
+     - 32
+     - detailed route of the clock trunks alone (trial)
+     - 86,844 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers on the trunks
+     - 12,561 with taps
    * - eco-c1f6d8e
      - c1f6d8e, from the detailed route of route-9c9a570
      - 32

@@ -191,3 +191,46 @@ The last ECO stage then ran inside ``make signoff`` with an empty list and neede
 
 The block then passed sign-off in run signoff-c1f6d8e (``runs/signoff-c1f6d8e.rst``), with 327.1 um of trunk wire off M5 and M6 by the own check.
 A build from an empty folder would stop its first ECO route once on the same pin and need the second attempt, about 50 minutes more.
+
+Second attempt: the trunks routed alone
+=======================================
+
+The record above put most of the wire within 0.5 um of a pin down to via stacks that climb past other nets' wires.
+If that were the cause, a detailed route of the trunks before any other net would take it away, so run trunks-9c9a570 tried that on the global route of route-9c9a570 (``scripts/trunk_route_trial.tcl``, run by hand with ``ETU_BUILD`` set to a folder that holds the global route, and not part of the flow).
+It marked every other signal net special for the session, so that the router left it alone, stashed and cleared those nets' guides, routed the 181 trunks with the route stage's settings, and gave the guides back.
+The trunk route converged in four passes (165, 7, 3 and 0 markers) in 25 minutes at eight threads.
+A first run with four threads had routed them the same way in 52 minutes and then stopped while writing its marker report to a folder that did not exist, so it saved nothing.
+
+The own check on the result (``scripts/check_layout.tcl`` on that database, with only the trunks routed) found 354.4 um of trunk wire off M5 and M6, against 312.0 um after the full detailed route, and the shapes fall at the same distances from the pins:
+
+.. list-table:: Trunk shapes off M5 and M6, by distance from the nearest cell pin
+   :header-rows: 1
+
+   * - Distance from the pin
+     - Shapes, full route
+     - Shapes, trunks alone
+     - Wire on M2 / M3 / M4 (um), trunks alone
+   * - 0.32 to 0.5 um
+     - 1,158
+     - 1,219
+     - 17.2 / 62.0 / 103.4
+   * - 0.5 to 1 um
+     - 258
+     - 241
+     - 16.7 / 9.3 / 51.5
+   * - over 1 um
+     - 204
+     - 112
+     - 12.4 / 11.3 / 84.4
+
+So the other nets are not the cause, and the full detailed route that was to follow was stopped.
+Of the trunks' load pins, 501 have off-layer wire beyond 0.32 um; 380 of those lie more than 0.2 um clear of any M5 strap, so the straps are not the main cause either.
+A typical case is a tree buffer's input, where the trunk's M6 wire passes over the pin, drops through M5 about 0.49 um to one side, and comes back to the pin along M4 and down M3::
+
+    clkbuf_2_0_0_tclk/A (BUFx12, pin 0.06 x 0.216 um), offsets from the pin's corner in um:
+      M4 wire (0.015 0.099)-(0.498 0.123)
+      M3 wire (0.018 0.102)-(0.036 0.207)
+      M5 via  (0.474 0.056)-(0.498 0.110)  from M6
+
+The router chooses where the trunk leaves M5 and M6 near a pin, and it chooses a point up to about half a gcell (0.57 um) away with no other wire near.
+Why it does not drop straight over the pin was not found, and the next attempt has to start there: at the guides of the pin's gcell, the non-default rule's width and spacing on M5 and M6 where the stack lands, and the access points that the router's pin access gives the clock cells.

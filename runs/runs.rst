@@ -148,6 +148,17 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 0 router markers on the trunks
      - 12,561 with taps
+   * - trunkguides-9c9a570
+     - working tree of 2a2d12c, from the global route of route-9c9a570
+     - 32
+     - detailed route of the clock trunks alone, guides below M5 cut to the pins (trial)
+     - 86,844 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers on the trunks
+     - 12,561 with taps
    * - eco-c1f6d8e
      - c1f6d8e, from the detailed route of route-9c9a570
      - 32

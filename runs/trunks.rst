@@ -233,4 +233,30 @@ A typical case is a tree buffer's input, where the trunk's M6 wire passes over t
       M5 via  (0.474 0.056)-(0.498 0.110)  from M6
 
 The router chooses where the trunk leaves M5 and M6 near a pin, and it chooses a point up to about half a gcell (0.57 um) away with no other wire near.
-Why it does not drop straight over the pin was not found, and the next attempt has to start there: at the guides of the pin's gcell, the non-default rule's width and spacing on M5 and M6 where the stack lands, and the access points that the router's pin access gives the clock cells.
+The pin's gcell carries the trunk's guides on every layer from M1 to M6 across the whole gcell, so the router may come down anywhere in it.
+
+Third attempt: guides below M5 cut to the pins
+==============================================
+
+Run trunkguides-9c9a570 repeated the trial with each trunk guide below M5 cut to the pins that it holds, grown by the 0.32 um reach (``ETU_TRUNK_GUIDE_REACH=0.32``), so that the router finds guides on M1 to M4 only around a pin.
+It cut 7,462 guides, converged in four passes (166, 7, 3 and 0 markers) in 25 minutes, and the own check found 248.7 um of trunk wire off M5 and M6, against 354.4 um without the cut:
+
+.. list-table:: Trunk shapes off M5 and M6 with the trunks routed alone
+   :header-rows: 1
+
+   * - Distance from the pin
+     - Guides as routed
+     - Guides below M5 cut to the pins
+   * - 0.32 to 0.5 um
+     - 1,219
+     - 547
+   * - 0.5 to 1 um
+     - 241
+     - 186
+   * - over 1 um
+     - 112
+     - 103
+
+The cut halves the stacks that reach just past 0.32 um, but the router still leaves the guides, since it treats them as a preference, and the runs of over 1 um, 81 um of them on M4, hardly change.
+Most of the remaining shapes are still at the inputs of the leaf buffers (634 of the BUFx8 inputs).
+The cut has not been put into the flow, because it was tried only with the trunks routed alone and leaves the check failing; the routed block of eco-c1f6d8e stays the one measured.

@@ -36,6 +36,49 @@ foreach net [[block] getNets] {
 }
 puts "trunk route: [llength $trunks] trunk nets, [llength $held] other nets held out"
 
+# Optionally cut each trunk guide below M5 to the pins that it serves, grown by a reach
+if {[info exists ::env(ETU_TRUNK_GUIDE_REACH)]} {
+  set reach [dbu $::env(ETU_TRUNK_GUIDE_REACH)]
+  set cut 0
+  foreach net $trunks {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getName] in $clock_layers} {
+        continue
+      }
+      set box [$guide getBox]
+      set x0 [$box xMax]; set y0 [$box yMax]; set x1 [$box xMin]; set y1 [$box yMin]
+      foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$px1 < [$box xMin] || $px0 > [$box xMax] || $py1 < [$box yMin] || $py0 > [$box yMax]} {
+          continue
+        }
+        set x0 [expr {min($x0, $px0 - $reach)}]; set y0 [expr {min($y0, $py0 - $reach)}]
+        set x1 [expr {max($x1, $px1 + $reach)}]; set y1 [expr {max($y1, $py1 + $reach)}]
+      }
+      if {$x0 >= $x1} {
+        continue
+      }
+      set x0 [expr {max($x0, [$box xMin])}]; set y0 [expr {max($y0, [$box yMin])}]
+      set x1 [expr {min($x1, [$box xMax])}]; set y1 [expr {min($y1, [$box yMax])}]
+      set via [$guide getViaLayer]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      incr cut
+    }
+  }
+  puts "trunk route: $cut trunk guides below [lindex $clock_layers 0] cut to their pins and $::env(ETU_TRUNK_GUIDE_REACH) um"
+}
+
 # Route the trunks while no other wire takes the tracks above their pins
 file mkdir $report_dir
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

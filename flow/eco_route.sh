@@ -3,16 +3,23 @@
 # An attempt that stops with DRT-1231 (a pin without access point) adds that pin to
 # <stage>.unroute, and the next attempt destroys the wire of its net before routing.
 # Any other failure, the same pin twice, or a third failed attempt stops the stage.
+# The list starts from flow/STAGE.unroute where that file exists: pins on which a route of
+# the same database has stopped before, so that a rebuild does not stop on them again.
 # Usage: flow/eco_route.sh STAGE [--resume]
 #   --resume keeps the pins listed by stopped attempts of the same stage (after a stop of the
-#   session, say); without it the list starts empty.
+#   session, say).
 set -o pipefail
 stage=$1
 dir=${ETU_BUILD:?}
 list=$dir/$stage.unroute
+known=flow/$stage.unroute
 mkdir -p "$dir/logs"
 if [ "$2" != "--resume" ]; then
-  : > "$list"
+  if [ -f "$known" ]; then
+    cp "$known" "$list"
+  else
+    : > "$list"
+  fi
 fi
 for attempt in 1 2 3; do
   log=$dir/logs/${stage}_route_$attempt.log

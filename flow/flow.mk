@@ -24,7 +24,7 @@ GROUTE_INPUTS := $(FLOW_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/clock_route.tcl flow/route.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/5_3_eco.unroute flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/5_4_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 

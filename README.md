@@ -59,7 +59,7 @@ Closed:
 * The specification, interface, unit ports and review table, with the two Murphi protocol models (`make model`).
 * The full-size RTL at depth 32, frozen, with every bench run passing, the four locked goals met, full line and branch coverage, and both mutant bars met.
 * Constraints for modes `func` and `shift`, read again after the clock tree so that port budgets count from the mean clock arrival.
-* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, detailed route with no violation, two routed ECOs (port buffers for the scan inputs, slew, setup and hold repair on extracted parasitics, then the last slew nets split and margins of 10 and 8 ps), fill and streaming. Each routed ECO routes in a session of its own, and a route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`flow/eco_route.sh`). The flow of commit c1f6d8e built the block of eco-c1f6d8e this way.
+* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, detailed route with no violation, two routed ECOs (port buffers for the scan inputs, slew, setup and hold repair on extracted parasitics, then the last slew nets split and margins of 10 and 8 ps), fill and streaming. Each routed ECO routes in a session of its own, and a route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`flow/eco_route.sh`); `flow/5_3_eco.unroute` lists the pin on which the first ECO's route stopped, so that a rebuild unroutes its net from the start. The flow of commit c1f6d8e built the block of eco-c1f6d8e this way.
 * The hand-off views (`make handoff`, described in `doc/integration.rst`): GDS, abstract, netlist, SPEF, SDC of each mode, a timing model for each corner in mode `func` and for SS and FF in mode `shift`, and a trial of them as the top reads them (`make handoff-trial`, run handoff-eco-c1f6d8e in `runs/handoff.rst`). `doc/integration.rst` is the guide for the top: pins by edge and layer, the supply straps and the block's share of the IR-drop budget, the clocks' insertion delays and the input hold requirements at each corner, resets, link start-up and the scan chains.
 * Timing, slew and every other `signoff` check in both modes at SS, TT and FF (SIGNOFF PASS in run signoff-c1f6d8e).
 * The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target; all but the clock-layer rule pass.
@@ -68,7 +68,7 @@ Closed:
 Open:
 
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of eco-c1f6d8e carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow.
-* The block has not been built by one `make signoff` from an empty build folder: eco-c1f6d8e took the stages up to the detailed route from route-9c9a570, whose inputs are the same at c1f6d8e. From an empty folder the first routed ECO would stop once on the pin of `runs/trunks.rst` and route again, about 50 minutes more.
+* The block has not been built by one `make signoff` from an empty build folder: eco-c1f6d8e took the stages up to the detailed route from route-9c9a570, whose inputs are the same at c1f6d8e.
 * Release 1.0 has not been made: it needs `make signoff` from an empty build folder at the release commit and `signoff run signoff/etu.toml --release`, which allows no open item.
 * CI takes about 25 minutes against the aim of 20 (`runs/ci-time.rst`): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 
@@ -94,5 +94,5 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 `bash .ci/run` runs `make ci`, which runs, side by side where they don't depend on each other, `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
 `make signoff` builds the block to GDS and its hand-off views, runs the whole `signoff run signoff/etu.toml`, then `make check-layout`, `make scan-sim` and `make xsim`, and fails if any part fails.
-From an empty build folder it takes about six and a half hours on eight threads by the stage times of runs route-9c9a570 and eco-c1f6d8e, most of it in the detailed route (111 minutes) and the routed ECOs (about 55 minutes each, and 50 more for the first one's second attempt), and the views, the sign-off run and the own checks take about an hour of that.
+From an empty build folder it takes about five and a half hours on eight threads by the stage times of runs route-9c9a570 and eco-c1f6d8e, most of it in the detailed route (111 minutes) and the two routed ECOs (about an hour each), and the views, the sign-off run and the own checks take about an hour of that.
 Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

@@ -190,7 +190,7 @@ The last ECO stage then ran inside ``make signoff`` with an empty list and neede
      - 55 minutes, 266 markers after the first pass, 0 after the fourth
 
 The block then passed sign-off in run signoff-c1f6d8e (``runs/signoff-c1f6d8e.rst``), with 327.1 um of trunk wire off M5 and M6 by the own check.
-So that a rebuild does not stop on that pin again, ``flow/5_3_eco.unroute`` lists it, and ``flow/eco_route.sh`` starts the stage's list from that file, which makes a rebuild's first attempt the same as the route of eco-c1f6d8e; the script's branches (a listed pin, a new pin, the same pin twice, another error) were run once with a stand-in for the router.
+So that a rebuild does not stop on that pin again, ``flow/5_3_eco.unroute`` lists it, and ``flow/eco_route.sh`` starts the stage's list from that file, so that a rebuild's first attempt starts as the route of eco-c1f6d8e started (a rebuild at this commit has not been run); the script's branches (a listed pin, a new pin, the same pin twice, another error) were run once with a stand-in for the router.
 
 Second attempt: the trunks routed alone
 =======================================

@@ -77,3 +77,7 @@ It ran beside an 8-thread detailed route and the hand-off trial, so its time is 
 Bench (15 of 15 items), coverage, mutants and design passed, the floorplan and scan check passed 15 of 15 in each mode, and ``signoff --early`` passed placement, constrained, exceptions and sdc.
 The lock check had nothing to compare in that clone's folder and reported itself not applicable.
 The commits after c1f6d8e change run records, documents and the text of the project's own pending row, and no check that CI runs.
+
+Rehearsal ci-e9019dd ran the same way at commit e9019dd with nothing else running on the machine, the first unloaded run, and passed in 24:20 (exit 0).
+Its parts: the function checks 4:28 beside the flow, synthesis 4:30, floorplan 0:16, global placement 15:30, scan stitching and detailed placement 1:16, and the floorplan checks with ``signoff --early`` 2:44 side by side.
+So even unloaded, global placement alone takes nearly two thirds of CI, and the aim of 20 minutes is missed by about 4.

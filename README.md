@@ -70,7 +70,7 @@ Open:
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of eco-c1f6d8e carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow.
 * The block has not been built by one `make signoff` from an empty build folder: eco-c1f6d8e took the stages up to the detailed route from route-9c9a570, whose inputs are the same at c1f6d8e.
 * Release 1.0 has not been made: it needs `make signoff` from an empty build folder at the release commit and `signoff run signoff/etu.toml --release`, which allows no open item.
-* CI takes about 25 minutes against the aim of 20 (`runs/ci-time.rst`): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
+* CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 
 Known weaknesses:
 

@@ -4,6 +4,7 @@ Integration guide
 ``etu`` is a flat, routed ASAP7 hard block of 191.376 x 306.202 um that you place four times on the chip, once per quadrant.
 This guide tells you what to connect, how to clock and reset the block, and what the top must hold so that the block keeps its own timing and IR-drop margins.
 Every figure names the run that measured it, and the runs are described in ``runs/``.
+The views of release 1.0 come from run signoff-2c637af (``runs/release-1.0.rst``). Its abstract, netlist and timing models are byte for byte those of run eco-c1f6d8e, its SDC files hold the same lines in another order, and its GDS and SPEF differ only in their dates, so the figures below that name eco-c1f6d8e or handoff-eco-c1f6d8e hold for release 1.0.
 
 Views
 =====

@@ -170,6 +170,17 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 0 router markers
      - 12,171
+   * - signoff-2c637af (release 1.0)
+     - 2c637af, from an empty build folder, twelve threads
+     - 32
+     - whole flow to GDS, hand-off views, sign-off run and own checks
+     - 86,931 placed
+     - 3.7 (signoff, SS)
+     - 0.0
+     - 8.0 (signoff, FF)
+     - 0
+     - 0 router markers
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -188,3 +199,4 @@ Records of the runs that decided something:
 * ``runs/signoff-7bd1615.rst``: the whole sign-off run after the routed ECO, from ``make signoff``.
 * ``runs/signoff-74c1684.rst``: the whole sign-off run after the last ECO.
 * ``runs/signoff-c1f6d8e.rst``: the whole sign-off run of the block routed with the trunks' clock route, after both routed ECOs.
+* ``runs/release-1.0.rst``: ``make signoff`` from an empty build folder at one commit, and the release run on its block.

@@ -81,3 +81,7 @@ The commits after c1f6d8e change run records, documents and the text of the proj
 Rehearsal ci-e9019dd ran the same way at commit e9019dd with nothing else running on the machine, the first unloaded run, and passed in 24:20 (exit 0).
 Its parts: the function checks 4:28 beside the flow, synthesis 4:30, floorplan 0:16, global placement 15:30, scan stitching and detailed placement 1:16, and the floorplan checks with ``signoff --early`` 2:44 side by side.
 So even unloaded, global placement alone takes nearly two thirds of CI, and the aim of 20 minutes is missed by about 4.
+
+Rehearsal ci-2c637af ran the same way at commit 2c637af, the commit of release 1.0's build, beside the four-thread release run ``signoff run --release`` and the own checks of ``make signoff``, and passed in 29:46 (exit 0).
+Its parts, from its stage databases' times: synthesis and its database 5:54, floorplan 0:30, global placement 18:23, scan stitching and detailed placement 1:32, and the floorplan checks with ``signoff --early`` 3:27 side by side, with the function checks beside the flow.
+It is a loaded figure; the unloaded one stays that of ci-e9019dd.

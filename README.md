@@ -4,18 +4,18 @@
 It moves 256-bit cross-partition frames between the local emulation fabric and four peer chips over 64-bit links at 1.0 GHz, four frames every five cycles each way, and keeps the chip within a window of emulated steps of its slowest peer.
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the unit ports in `doc/units.rst`, and the review cases in `doc/design_review.rst`.
 
-![Routed etu of run eco-c1f6d8e: reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-route.png)
+![Routed etu of release 1.0 (run signoff-2c637af): reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-route.png)
 
-The block is **not signed off**.
-`signoff` gives SIGNOFF PASS on the routed block of run eco-c1f6d8e in both modes at every corner (run signoff-c1f6d8e), but the project's clock-layer check fails on it (`signoff/pending`).
-The route stage routes the clock trunks first, on M5 and M6 alone, so no trunk guide leaves those layers, but the detailed router still puts 327.1 um of trunk wire on other layers beyond the 0.32 um reach of a pin's via stack.
-The block was built by the scripts of one commit (c1f6d8e), but in a build folder that already held the stages up to the detailed route, not from an empty one.
+This is **release 1.0** of etu, and the block is **not signed off**.
+`make signoff` built it at commit 2c637af from an empty build folder (run signoff-2c637af), and `signoff` gives SIGNOFF PASS on it in both modes at every corner, but the project's clock-layer check fails (`signoff/pending`), so `make signoff` exits with an error, while `signoff run signoff/etu.toml --release` on the same block gives SIGNOFF PASS (run release-2c637af), since the release bars see no open item of their own.
+The route stage routes the clock trunks first, on M5 and M6 alone, so no trunk guide leaves those layers, but the detailed router still puts 327.1 um of trunk wire on other layers beyond the 0.32 um reach of a pin's via stack; three attempts at it are recorded in `runs/trunks.rst`.
+The commits after 2c637af change only documents and run records, so the release commit builds the same block (`runs/release-1.0.rst`).
 
 ## Targets and results
 
 Figures come from the run named in the last column.
-Run eco-c1f6d8e is the RTL of commit 2196cfa through the flow of commit c1f6d8e: its stages up to the detailed route are those of run route-9c9a570, whose inputs are unchanged at c1f6d8e, and its two routed ECOs are described in `runs/trunks.rst`.
-Run signoff-c1f6d8e is `make signoff SIGNOFF_ARGS=--record` at commit c1f6d8e on that block, with the signoff command and the own checks, described in `runs/signoff-c1f6d8e.rst`.
+Run signoff-2c637af is `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at commit 2c637af in a fresh clone with an empty build folder: the flow from RTL to GDS with both routed ECOs, the hand-off views, the signoff command and the own checks, described in `runs/release-1.0.rst`.
+Its stage databases are byte for byte those of the earlier runs route-9c9a570 and eco-c1f6d8e, which built the same block in steps, so the figures of those runs' records hold for it too.
 SRAM timing rests on the fakeram macros' typical-only view, so every timing figure is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -24,24 +24,24 @@ SRAM timing rests on the fakeram macros' typical-only view, so every timing figu
 | Inbound throughput | at least 0.8 frames per cycle | 0.8000 | bench `test=workload` |
 | Acknowledgment loop | at most 7 cycles | 4 | bench `test=latency` |
 | Replay latency | at most 10 cycles | 8 | bench `test=latency` |
-| Bench | every run passes | 15 of 15 items | signoff-c1f6d8e |
-| Coverage | 90% of lines and of branches | 100% and 100% | signoff-c1f6d8e |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff-c1f6d8e |
-| tclk setup at SS | met at 1.0 GHz | met, +3.7 ps WNS | signoff-c1f6d8e |
-| Hold at SS, TT and FF | met | met, +25.8, +14.0 and +8.0 ps | signoff-c1f6d8e |
-| Slew | Liberty's 320 ps | met, worst 296.4 ps at SS | signoff-c1f6d8e |
-| Skew within tclk | at most 80 ps | 60.2 ps at SS, 47.7 at TT, 40.8 at FF | `make check-layout` in signoff-c1f6d8e |
-| Placed cells, estimate | about 48,000 | 86,931 without taps, fill and decap | eco-c1f6d8e |
-| Placed cells, corrected plan at `WINDOW_DEPTH` 32 | 87,000 (`doc/spec.rst`, Cell count) | 86,931 without taps, fill and decap | eco-c1f6d8e |
-| Utilization, padding, fill and decap excluded | 56% | 55.92% | `make check-layout` in signoff-c1f6d8e |
+| Bench | every run passes | 15 of 15 items | signoff-2c637af |
+| Coverage | 90% of lines and of branches | 100% and 100% | signoff-2c637af |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | signoff-2c637af |
+| tclk setup at SS | met at 1.0 GHz | met, +3.7 ps WNS | signoff-2c637af |
+| Hold at SS, TT and FF | met | met, +25.8, +14.0 and +8.0 ps | signoff-2c637af |
+| Slew | Liberty's 320 ps | met, worst 296.4 ps at SS | signoff-2c637af |
+| Skew within tclk | at most 80 ps | 60.2 ps at SS, 47.7 at TT, 40.8 at FF | `make check-layout` in signoff-2c637af |
+| Placed cells, estimate | about 48,000 | 86,931 without taps, fill and decap | signoff-2c637af |
+| Placed cells, corrected plan at `WINDOW_DEPTH` 32 | 87,000 (`doc/spec.rst`, Cell count) | 86,931 without taps, fill and decap | signoff-2c637af |
+| Utilization, padding, fill and decap excluded | 56% | 55.92% | `make check-layout` in signoff-2c637af |
 | Outline | 1.6:1, fixed at RTL freeze, at most 58,600 um2 | 191.376 x 306.202 um, 58,600 um2 | route-e4274a9 |
-| SLVT share | at most 32% of cells | 11.3% | `make check-layout` in signoff-c1f6d8e |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 826, every chain flushed | `make scan-sim` in signoff-c1f6d8e |
-| Clock nets above the leaf level on M5 and M6 | apart from a via stack at each pin, which reaches 0.32 um | **missed**: no trunk guide off M5 and M6 at the global route, but 327.1 um of trunk wire off them on the routed block (312.0 after the detailed route) | `make check-layout` in signoff-c1f6d8e, and route-9c9a570 |
-| Padding | one site each side of cells with five or more signal pins | met, 19,449 cells | `make check-layout` in signoff-c1f6d8e |
-| Reserved M7 tracks | zero shapes | zero shapes on 748 tracks | `make check-layout` in signoff-c1f6d8e |
-| Static IR drop | within 2% per rail | 1.44% on VDD, 1.16% on VSS | signoff-c1f6d8e |
-| DRC, LVS | clean | DRC passes on 124 of 620 windows of 10 um (41,569 markers in 16 rules that stock blocks break too are not judged); LVS traces every wire to its pins, macros as black boxes | signoff-c1f6d8e |
+| SLVT share | at most 32% of cells | 11.3% | `make check-layout` in signoff-2c637af |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 826, every chain flushed | `make scan-sim` in signoff-2c637af |
+| Clock nets above the leaf level on M5 and M6 | apart from a via stack at each pin, which reaches 0.32 um | **missed**: no trunk guide off M5 and M6 at the global route, but 327.1 um of trunk wire off them on the routed block (312.0 after the detailed route) | `make check-layout` in signoff-2c637af, and route-9c9a570 |
+| Padding | one site each side of cells with five or more signal pins | met, 19,449 cells | `make check-layout` in signoff-2c637af |
+| Reserved M7 tracks | zero shapes | zero shapes on 748 tracks | `make check-layout` in signoff-2c637af |
+| Static IR drop | within 2% per rail | 1.44% on VDD, 1.16% on VSS | signoff-2c637af |
+| DRC, LVS | clean | DRC passes on 124 of 620 windows of 10 um (41,569 markers in 16 rules that stock blocks break too are not judged); LVS traces every wire to its pins, macros as black boxes | signoff-2c637af |
 
 `WINDOW_DEPTH` is 32, the smallest depth allowed, because depth 64 synthesized to 91,241 cells (`runs/synth-depth.rst`).
 The estimate of about 48,000 placed cells is therefore corrected to 87,000 in `doc/spec.rst` (Cell count), derived by unit from a synthesis at depth 32 (76,241 cells) and what the flow adds, 7,641 hold buffers the most, since the fakeram inputs need about 50 ps of hold at every corner.
@@ -59,18 +59,17 @@ Closed:
 * The specification, interface, unit ports and review table, with the two Murphi protocol models (`make model`).
 * The full-size RTL at depth 32, frozen, with every bench run passing, the four locked goals met, full line and branch coverage, and both mutant bars met.
 * Constraints for modes `func` and `shift`, read again after the clock tree so that port budgets count from the mean clock arrival.
-* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, detailed route with no violation, two routed ECOs (port buffers for the scan inputs, slew, setup and hold repair on extracted parasitics, then the last slew nets split and margins of 10 and 8 ps), fill and streaming. Each routed ECO routes in a session of its own, and a route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`flow/eco_route.sh`); `flow/5_3_eco.unroute` lists the pin on which the first ECO's route stopped, so that a rebuild unroutes its net from the start. The flow of commit c1f6d8e built the block of eco-c1f6d8e this way.
-* The hand-off views (`make handoff`, described in `doc/integration.rst`): GDS, abstract, netlist, SPEF, SDC of each mode, a timing model for each corner in mode `func` and for SS and FF in mode `shift`, and a trial of them as the top reads them (`make handoff-trial`, run handoff-eco-c1f6d8e in `runs/handoff.rst`). `doc/integration.rst` is the guide for the top: pins by edge and layer, the supply straps and the block's share of the IR-drop budget, the clocks' insertion delays and the input hold requirements at each corner, resets, link start-up and the scan chains.
-* Timing, slew and every other `signoff` check in both modes at SS, TT and FF (SIGNOFF PASS in run signoff-c1f6d8e).
+* The flow from RTL to GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, detailed route with no violation, two routed ECOs (port buffers for the scan inputs, slew, setup and hold repair on extracted parasitics, then the last slew nets split and margins of 10 and 8 ps), fill and streaming. Each routed ECO routes in a session of its own, and a route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`flow/eco_route.sh`); `flow/5_3_eco.unroute` lists the pin on which the first ECO's route stopped, so that a rebuild unroutes its net from the start. One `make signoff` at commit 2c637af built the block this way from an empty build folder, both ECO routes in their first attempt (run signoff-2c637af).
+* The hand-off views (`make handoff`, described in `doc/integration.rst`): GDS, abstract, netlist, SPEF, SDC of each mode, a timing model for each corner in mode `func` and for SS and FF in mode `shift`, and a trial of them as the top reads them (`make handoff-trial`, run handoff-eco-c1f6d8e in `runs/handoff.rst`, on views that are byte for byte those of release 1.0 apart from the GDS's and SPEF's dates and the order of the SDC's lines). `doc/integration.rst` is the guide for the top: pins by edge and layer, the supply straps and the block's share of the IR-drop budget, the clocks' insertion delays and the input hold requirements at each corner, resets, link start-up and the scan chains.
+* Timing, slew and every other `signoff` check in both modes at SS, TT and FF (SIGNOFF PASS in run signoff-2c637af, from an empty build folder at one commit).
 * The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target; all but the clock-layer rule pass.
 * The planned size, corrected to 87,000 placed cells and derived by unit (`doc/spec.rst`, Cell count).
 
 Open:
 
-* Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of eco-c1f6d8e carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow.
-* The block has not been built by one `make signoff` from an empty build folder: eco-c1f6d8e took the stages up to the detailed route from route-9c9a570, whose inputs are the same at c1f6d8e.
-* Release 1.0 has not been made: it needs `make signoff` from an empty build folder at the release commit and `signoff run signoff/etu.toml --release`, which allows no open item.
-* CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
+* Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow.
+* Release 1.0 is made from the block of signoff-2c637af with the clock-layer miss listed: `make signoff` exits with an error on that own check, and `signoff run signoff/etu.toml --release` (run release-2c637af) gives SIGNOFF PASS with 28 checks passed, because the pending row names an own check that `signoff` does not make (`runs/release-1.0.rst`).
+* CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of commit 2c637af, ci-2c637af, passed in 29:46 beside the four-thread release run): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 
 Known weaknesses:
 
@@ -94,5 +93,5 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 `bash .ci/run` runs `make ci`, which runs, side by side where they don't depend on each other, `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
 `make signoff` builds the block to GDS and its hand-off views, runs the whole `signoff run signoff/etu.toml`, then `make check-layout`, `make scan-sim` and `make xsim`, and fails if any part fails.
-From an empty build folder it takes about five and a half hours on eight threads by the stage times of runs route-9c9a570 and eco-c1f6d8e, most of it in the detailed route (111 minutes) and the two routed ECOs (about an hour each), and the views, the sign-off run and the own checks take about an hour of that.
+From an empty build folder it took 3 hours 28 minutes to the hand-off views with `NUM_CORES=12` (run signoff-2c637af), 67 minutes of it in the detailed route and 43 and 38 in the two routed ECOs' routes, then 40 minutes for the sign-off run and 12 for the own checks, 4 hours 20 minutes in all; with the Makefile's eight threads the stage times of runs route-9c9a570 and eco-c1f6d8e add up to about five and a half hours. The detailed route needs about 33 GB, so run one at a time.
 Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

@@ -5,6 +5,7 @@ Integration guide
 This guide tells you what to connect, how to clock and reset the block, and what the top must hold so that the block keeps its own timing and IR-drop margins.
 Every figure names the run that measured it, and the runs are described in ``runs/``.
 The views of release 1.0 come from run signoff-2c637af (``runs/release-1.0.rst``). Its abstract, netlist and timing models are byte for byte those of run eco-c1f6d8e, its SDC files hold the same lines in another order, and its GDS and SPEF differ only in their dates, so the figures below that name eco-c1f6d8e or handoff-eco-c1f6d8e hold for release 1.0.
+The timing models of release 1.0 read more slack than the routed netlist, up to 96 ps at the ``tclk`` inputs at SS (``runs/handoff.rst``). The models that ``make handoff`` now writes from the same database replace them, and the figures below that name run handoff-models-82b34d1 are theirs.
 
 Views
 =====
@@ -34,9 +35,10 @@ You build the hand-off views with ``make handoff``, which first builds the block
      - each clock net's routed wire by layer, and the checks of utilization, SLVT share, clock layers, padding and reserved tracks on the same routed block
 
 Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model gets the slow corner's clock-to-output arcs.
-The models are written from the functional constraints without their driving cell, since the model would otherwise count that cell into every input arc.
+The models are written from the hand-off SDC of their mode, with its derates, and count from the model's clock pin.
+Their input arcs leave out the SDC's ``BUFx2_ASAP7_75t_L`` driver, which your top adds in front of the pin.
 The SRAM timing inside the models rests on the fakeram macros' typical-only view, so the models are estimates.
-``make handoff-trial`` reads the abstract and each model as a top would and compares the models with the routed netlist (``runs/handoff.rst``).
+``make handoff-trial`` reads the abstract and each model as a top would and compares the models with the routed netlist (``runs/handoff.rst``). It fails where a model reads more than 2 ps above the netlist in any port group.
 
 Pins and layers
 ===============
@@ -91,38 +93,47 @@ Clocks
 ``tclk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other, and each has its own tree inside the block.
 In mode ``shift`` both run at 100 MHz.
 The block's port budgets count from the mean arrival of its own clock at its registers, so you must balance your clock at each port to that arrival.
-The insertion delays below are the smallest and largest that the timing models give, and the routed netlist's mean arrival at the registers that the budgets count from, with the SDC's buffer on the clock port (run handoff-eco-c1f6d8e):
+Each model's insertion delay is the early and late arrival of its clock at the register that the port budgets count from, less the delay of the SDC's buffer on the clock port.
+A top timed with ideal clocks takes the early one off at the outputs' min paths and at the input setup checks, and the late one at the outputs' max paths and at the input hold checks.
+The table gives these insertion delays, the same register's arrival with the SDC's buffer, and the routed netlist's mean arrival at the registers, also with the buffer (run handoff-models-82b34d1):
 
 .. list-table:: Insertion delay in ps
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Model, smallest to largest
+     - Model, early to late
+     - Reference register, early to late
      - Netlist, mean arrival
    * - ``tclk``
      - SS
-     - 260.1 to 325.0
+     - 281.3 to 322.3
+     - 317.1 to 361.8
      - 333.7
    * - ``tclk``
      - TT
-     - 200.3 to 251.4
+     - 212.8 to 243.4
+     - 236.5 to 269.7
      - 247.3
    * - ``tclk``
      - FF
-     - 165.4 to 208.8
+     - 173.7 to 198.5
+     - 190.5 to 217.1
      - 197.9
    * - ``pclk``
      - SS
-     - 56.0 to 65.7
+     - 59.6 to 71.4
+     - 67.6 to 80.3
      - 74.1
    * - ``pclk``
      - TT
-     - 41.9 to 50.0
+     - 44.4 to 52.9
+     - 50.1 to 59.2
      - 54.8
    * - ``pclk``
      - FF
-     - 33.9 to 41.1
+     - 35.8 to 42.3
+     - 39.9 to 46.9
      - 43.6
 
 Ports and timing
@@ -163,7 +174,7 @@ In mode ``shift`` the scan ports have a 10 ns period and budgets of 5,000 ps.
 A top that launches into the block from flops with less clock insertion than the block's must add the difference as hold on those paths.
 The largest input hold requirements at the clock pin are:
 
-.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of run eco-c1f6d8e
+.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of run handoff-models-82b34d1
    :header-rows: 1
 
    * - Ports
@@ -173,33 +184,38 @@ The largest input hold requirements at the clock pin are:
      - FF
    * - ``link0_`` to ``link3_``
      - ``tclk``
-     - 205.6 (``link2_rx_valid``)
-     - 161.9 (``link1_rx_ctrl``)
-     - 139.1 (``link1_rx_ctrl``)
+     - 278.3 (``link2_rx_valid``)
+     - 210.9
+     - 175.3 (``link1_rx_ctrl``)
    * - ``fab_``
      - ``tclk``
-     - 206.1 (``fab_tx_data[167]``)
-     - 165.7
-     - 143.1
+     - 275.6 (``fab_tx_data[167]``)
+     - 212.4
+     - 178.1
    * - ``scan_in`` of chains 0 to 14
      - ``tclk``
-     - 213.6 (``scan_in[3]``)
-     - 169.3
-     - 143.8 (``scan_in[1]``)
+     - 282.3 (``scan_in[3]``)
+     - 215.8
+     - 179.4 (``scan_in[1]``)
    * - ``apb_``
      - ``pclk``
-     - 9.3 (``apb_pwdata[5]``)
-     - 12.0
-     - 14.2
+     - 31.8 (``apb_pwdata[5]``)
+     - 27.5
+     - 25.6
    * - ``scan_in[15]``
      - ``pclk``
      - none
      - none
      - none
 
-These come from the models' hold arcs, which read about 16 ps below the routed netlist at ``link2_rx_valid`` (``runs/handoff.rst``).
+These come from the models' hold arcs, which hold the block's derates.
+Like the port budgets, every input setup and hold arc also holds the reference register's spread between its early and late clock arrival, 44.7 ps for ``tclk`` and 12.7 ps for ``pclk`` at SS.
+With a clock tree built in your top, that spread would be margin that the routed netlist does not need.
 
-The models read 25 to 93 ps more slack at the ``tclk`` ports than the routed netlist under ideal clocks (``runs/handoff.rst``), so sign off the top against the netlist and SPEF where the margin is small.
+Timed in a top with ideal clocks, with the SDC's drivers and loads, every model reads the routed netlist's worst port slack in each port group, corner and mode, the same to 0.1 ps (run handoff-models-82b34d1).
+The models were not timed with other drivers or loads, or in a top with a built clock tree, so sign off the top against the netlist and SPEF where the margin is small.
+Each output has a second clock-to-output group for its earliest path, which carries ``sdf_cond : "earliest"`` so that OpenSTA keeps both groups.
+A timer that keeps only the later of the two times the output hold checks on the longest path, and so reads more hold slack at the outputs than the block has.
 
 Resets
 ======

@@ -87,15 +87,19 @@ if {$view eq "sdc"} {
 
 # Timing model of one corner and mode.
 # Each corner gets a session of its own, because with several corners loaded the fast model gets slow clock-to-output arcs.
-# The SDC is read without its driving cell, which the model would otherwise count into every input arc.
+# The model reads the hand-off SDC, so that its arcs count from the same reference registers as the netlist does.
 if {$view eq "lib"} {
   set corner $::env(ETU_CORNER)
   set mode $::env(ETU_MODE)
   set model [expr {$mode eq "func" ? "etu_$corner" : "etu_${mode}_$corner"}]
+  set model_file $handoff_dir/$model.lib
+  set model_sdc $handoff_dir/etu_$mode.sdc
   read_kit $corner
   read_db $final_db
   read_spef $final_spef
-  read_sdc $::env(ETU_VIEW_SDC)
-  write_timing_model -library_name $model -cell_name etu $handoff_dir/$model.lib
-  puts "views: wrote $handoff_dir/$model.lib in mode $mode"
+  read_sdc $model_sdc
+
+  # Write the model and set its arcs from the block's derated timing
+  source flow/timing_model.tcl
+  puts "views: wrote $model_file in mode $mode"
 }

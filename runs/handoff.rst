@@ -1,6 +1,257 @@
 Hand-off trials
 ###############
 
+Trial handoff-models-82b34d1
+============================
+
+Run handoff-models-82b34d1 is ``make handoff-trial`` from the working tree of 82b34d1, on the hand-off views of release 1.0 (the block of run signoff-2c637af).
+The comparison now fails wherever a model reads more than 2 ps above the routed netlist in a port group, or has no path where the netlist has one.
+It was run twice: once on the release's own models, and once on the views that ``make handoff`` wrote again from the release's ``6_final`` database with the changed ``flow/views.tcl`` and the new ``flow/timing_model.tcl``.
+That ``make handoff`` took 11:00 with four threads and at most 1.5 GB in use, and its five models came out byte for byte the same as those of the model sessions run by hand beforehand.
+Its netlist, abstract and SPEF equal the release's apart from the SPEF's date, and its SDC files hold the same lines in another order.
+The trials took 5:55 and 8:08 on a shared machine.
+
+On the release's models the trial failed at every corner and mode, in all 17 timed port groups.
+On the new models every port group reads the netlist's worst slack, the same to the 0.1 ps that the trial prints, so its timing passes.
+The abstract step failed in both trials, because the pin layers in ``doc/integration.rst`` now sit in a table, and ``scripts/handoff_trial.tcl`` looked for the sentences that held them before.
+That failure has nothing to do with the models, and the step now reads the table (Abstract step, below).
+
+.. list-table:: Worst port slack in ps, model before / netlist / model after
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func, SS
+     - func, TT
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Link inputs
+     - setup
+     - 406.2 / 323.0 / 323.0
+     - 468.2 / 405.7 / 405.7
+     - 497.1 / 447.6 / 447.6
+     - 9,406.2 / 9,323.0 / 9,323.0
+     - 9,497.1 / 9,447.6 / 9,447.6
+   * - Link inputs
+     - hold
+     - 113.7 / 38.4 / 38.4
+     - 83.3 / 26.3 / 26.3
+     - 63.9 / 16.7 / 16.7
+     - 113.7 / 38.4 / 38.4
+     - 63.9 / 16.7 / 16.7
+   * - Link outputs
+     - setup
+     - 247.8 / 207.5 / 207.5
+     - 350.2 / 319.3 / 319.3
+     - 405.7 / 379.9 / 379.9
+     - 9,247.8 / 9,207.5 / 9,207.5
+     - 9,405.7 / 9,379.9 / 9,379.9
+   * - Link outputs
+     - hold
+     - 135.3 / 85.4 / 85.4
+     - 93.7 / 55.9 / 55.9
+     - 68.5 / 38.2 / 38.2
+     - 135.3 / 85.4 / 85.4
+     - 68.5 / 38.2 / 38.2
+   * - Fabric inputs
+     - setup
+     - 103.7 / 7.7 / 7.7
+     - 197.6 / 127.1 / 127.1
+     - 244.3 / 188.6 / 188.6
+     - 9,103.7 / 9,007.7 / 9,007.7
+     - 9,244.3 / 9,188.6 / 9,188.6
+   * - Fabric inputs
+     - hold
+     - 118.6 / 46.4 / 46.4
+     - 83.2 / 28.1 / 28.1
+     - 61.9 / 15.8 / 15.8
+     - 118.6 / 46.4 / 46.4
+     - 61.9 / 15.8 / 15.8
+   * - Fabric outputs
+     - setup
+     - 267.7 / 233.9 / 233.9
+     - 341.6 / 315.5 / 315.5
+     - 377.1 / 354.1 / 354.1
+     - 9,267.7 / 9,233.9 / 9,233.9
+     - 9,377.1 / 9,354.1 / 9,354.1
+   * - Fabric outputs
+     - hold
+     - 135.4 / 83.0 / 83.0
+     - 92.4 / 53.1 / 53.1
+     - 66.0 / 34.8 / 34.8
+     - 135.4 / 83.0 / 83.0
+     - 66.0 / 34.8 / 34.8
+   * - APB inputs
+     - setup
+     - 4,900.9 / 4,856.5 / 4,856.5
+     - 5,062.9 / 5,030.5 / 5,030.5
+     - 5,154.3 / 5,128.8 / 5,128.8
+     - 4,900.9 / 4,856.5 / 4,856.5
+     - 5,154.3 / 5,128.8 / 5,128.8
+   * - APB inputs
+     - hold
+     - 50.9 / 34.1 / 34.1
+     - 31.9 / 19.2 / 19.2
+     - 20.3 / 10.0 / 10.0
+     - 50.9 / 34.1 / 34.1
+     - 20.3 / 10.0 / 10.0
+   * - APB outputs
+     - setup
+     - 5,304.0 / 5,297.6 / 5,297.6
+     - 5,357.5 / 5,352.4 / 5,352.4
+     - 5,387.9 / 5,383.4 / 5,383.4
+     - 5,304.0 / 5,297.6 / 5,297.6
+     - 5,387.9 / 5,383.4 / 5,383.4
+   * - APB outputs
+     - hold
+     - 114.8 / 91.4 / 91.4
+     - 77.3 / 60.5 / 60.5
+     - 55.5 / 42.6 / 42.6
+     - 114.8 / 91.4 / 91.4
+     - 55.5 / 42.6 / 42.6
+   * - Scan inputs
+     - setup
+     - 250.9 / 167.2 / 167.2
+     - 322.2 / 259.8 / 259.8
+     - 345.7 / 292.6 / 292.6
+     - 4,750.9 / 4,667.2 / 4,667.2
+     - 4,845.7 / 4,792.6 / 4,792.6
+   * - Scan inputs
+     - hold
+     - 113.7 / 41.7 / 41.7
+     - 80.1 / 24.8 / 24.8
+     - 60.7 / 14.9 / 14.9
+     - 113.7 / 41.7 / 41.7
+     - 60.7 / 14.9 / 14.9
+   * - Scan outputs
+     - setup
+     - 288.0 / 253.7 / 253.7
+     - 340.2 / 313.4 / 313.4
+     - 371.3 / 348.4 / 348.4
+     - 4,788.0 / 4,753.7 / 4,753.7
+     - 4,871.3 / 4,848.4 / 4,848.4
+   * - Scan outputs
+     - hold
+     - 113.0 / 91.7 / 91.7
+     - 76.0 / 61.2 / 61.2
+     - 54.4 / 43.0 / 43.0
+     - 113.0 / 91.7 / 91.7
+     - 54.4 / 43.0 / 43.0
+   * - Reset inputs
+     - setup
+     - 1,219.5 / 923.0 / 923.0
+     - 1,175.9 / 947.6 / 947.6
+     - 1,147.8 / 959.8 / 959.8
+     - 471.7 / 150.5 / 150.5
+     - 653.8 / 448.1 / 448.1
+
+Causes
+------
+
+Under ideal clocks OpenSTA takes the model's ``min_clock_tree_path`` off the clock at a setup check and at the min paths of the outputs, and the ``max_clock_tree_path`` at a hold check and at the max paths of the outputs.
+``write_timing_model`` writes the earliest and latest register as these (260.1 and 325.0 ps for ``tclk`` at SS).
+The block's SDC counts the port budgets from one register, which it launches late for setup and early for hold, at 361.8 and 317.1 ps for ``tclk`` at SS with the SDC's buffer on the clock port.
+At ``fab_rx_ready``, the worst fabric input, the model's setup check took off 260.1 ps where the netlist launches from 361.8 ps, and the model read 96.0 ps more.
+The installed ``write_timing_model`` takes no options beyond ``-scene``, ``-library_name`` and ``-cell_name``, so the writer itself cannot be told otherwise.
+Without insertion delays the timer takes nothing off, and the inputs would read the whole reference arrival as extra setup slack.
+Equal insertion delays would move part of the spread below into the clock-to-output arcs, which then no longer count from the clock pin, so neither was written.
+The generator now writes the reference register's early and late arrival, less the delay of the SDC's buffer on the clock port, as the two insertion delays.
+Since the timer takes off the early one at a setup check and the late one at a hold check, every input arc adds the register's spread of 44.7 ps (``tclk``) or 12.7 ps (``pclk``) at SS, as the port budgets do.
+
+``write_timing_model`` leaves the SDC's derates out of every arc.
+Two models written in one session, with the hand-off SDC's derates and with all derates set to 1.0, were byte for byte the same.
+This is the 15.9 ps of the hold arc at ``link2_rx_valid`` that the earlier trials left untraced.
+The netlist captures there at 349.45 ps with the late derate, of which 302.2 ps lie inside the block, and times the 81.0 ps data path with the early derate, so the missing derates come to about 14 and 4 ps.
+Their sum exceeds 15.9 ps by about 3 ps, which was not split further.
+The generator now measures every arc in the session with the hand-off SDC, derates included, and writes it over the writer's value.
+
+Each output had a single clock-to-output group, with the longest path, which the timer also used for hold.
+At ``link0_tx_data[31]`` the latest rise arrives at 724.36 ps and the earliest at 640.86 ps.
+Every output now gets a second group with the earliest arrival ahead of the latest one.
+OpenSTA keeps only the later of two groups that agree in pins, type and condition, so the earlier one carries ``sdf_cond : "earliest"``.
+The timer then takes the smaller of the two delays on min paths and the larger on max paths.
+
+The resets are bounded by a ``set_max_delay -ignore_clock_latency``, which the top applies to the model's setup arc without any insertion.
+The writer's arc at ``tclk_rst_n`` (-236.8 ps at SS) held the capture latency, so the model read 296.5 ps more than the netlist.
+Their arcs are now the data path and setup time (50.7 and 26.3 ps in the netlist) without the driving cell.
+
+The top drives each model pin with the SDC's ``BUFx2_ASAP7_75t_L`` into the model's pin capacitance as a lumped load.
+At ``fab_rx_ready`` (9.51 fF) that takes 26.98 ps, while the netlist takes 30.17 ps from the port to the input buffer over the routed net.
+So the generator lumps each input net into the model's pin capacitance (``set_pi_model``), times the driving cell again, and takes that delay off the input's arcs.
+Lumped in the netlist, the same port took 26.99 ps.
+The clock ports are handled the same way, so that the arcs and insertion delays count from the model's clock pin, as the writer's did, and a top with a built clock tree adds its own driver.
+
+A first version measured the outputs after ``write_timing_model``, in a session that had not timed the block before.
+Its link outputs read 4.2 ps more setup slack and 3.2 ps less hold slack than the netlist, and measured before the writer they agree.
+A session that timed the block before the writer read the same 724.36 ps at ``link0_tx_data[31]`` after it, so this was not traced further.
+
+Lines from the logs::
+
+    before: handoff-trial: model insertion of tclk 260.1 to 325.0 ps
+    before: handoff-trial: OPTIMISTIC model of mode func at SS: fabric in setup +96.0 ps
+    before: Error: handoff_sta.tcl, 171 handoff-trial: the model of mode func at SS reads more than 2.0 ps above the netlist in 17 port groups
+    views: tclk arrives 317.1 to 361.8 ps at g_link[0].u_link_tx.closed_report[3]$_SDFFE_PP1P_/CLK
+    views: tclk insertion 281.3 to 322.3 ps from the model's clock pin
+    after: func  SS     fabric in  setup       7.7       7.7       +0.0
+    after: handoff-trial: the model of mode func at SS reads at most 2.0 ps above the netlist
+
+Lines from the reports at SS, model of release 1.0 in the wrapper and netlist::
+
+    model     -260.14  709.86   macro clock tree delay
+    netlist    361.84 ^ g_link[0].u_link_tx.closed_report[3]$_SDFFE_PP1P_/CLK (SDFHx1_ASAP7_75t_L)
+    netlist    500.00  861.84 ^ input external delay
+    netlist     30.17  892.01 ^ fab_rx_ready (in)
+    model       26.98  526.98 ^ fab_rx_ready (in)
+
+Not tried
+---------
+
+* No top with a built clock tree was timed. There the input arcs should read the reference register's spread less slack than the netlist, and the outputs its slack.
+* The models were read only with the SDC's ``BUFx2_ASAP7_75t_L`` drivers and 2 fF loads. Other drivers change the slew into the block, which the scalar check arcs do not follow, and other loads follow the writer's tables over load.
+* No timer other than OpenSTA read the models. One that keeps only one of the two clock-to-output groups loses either the setup or the hold side of the outputs.
+* The clock pins still have no slew index.
+* The SRAM timing inside the models rests on the fakeram macros' typical-only view, so the model figures are estimates.
+
+Abstract step
+-------------
+
+``scripts/handoff_trial.tcl`` now reads the pin edges and layers from the table Pins by edge in ``doc/integration.rst``.
+Every port group of a row is matched with the abstract's pins by name or prefix, and the words APB and resets stand for ``apb_`` and for ``tclk_rst_n`` and ``presetn``.
+Each group must have pins, all on the row's edge and on its layers, every layer of a row must carry a pin, and every pin of the abstract must fall in exactly one row.
+The supplies in the row over the core must touch no edge.
+A missing table or column, a row with a missing cell, or an unknown edge, word or layer stops the step with an error.
+The checks against ``doc/interface.rst`` are unchanged, and ``ETU_GUIDE`` points the step at another copy of the guide.
+The Placement column is not compared.
+
+Run handoff-trialfix-82b34d1 is ``make handoff-trial`` from the working tree of 82b34d1 on views written again by ``make handoff``, whose abstract is byte for byte the release's.
+It took 7:03 and exited 0, with the abstract step passing and every model reading the netlist's worst slack in every port group.
+A second run with ``ETU_GUIDE`` on a copy of the guide that gives M4 and M5 for ``fab_`` failed in the abstract step, and exited 1 after reading the other views.
+
+.. list-table:: Abstract step
+   :header-rows: 1
+
+   * - Guide
+     - Before the fix
+     - After the fix
+   * - ``doc/integration.rst``
+     - error, no layers for ``fab_``
+     - agrees, 5 rows, 1,205 pins
+   * - copy with M4 and M5 for ``fab_``
+     - not run
+     - 2 mismatches
+
+Lines from the logs::
+
+    before: Error: handoff_trial.tcl, 145 handoff-trial: doc/integration.rst states no layers for the fab_ pins
+    good: handoff-trial: west          fab_          556 pins on M4 M6
+    good: handoff-trial: over the core VDD             1 pins on M9
+    good: handoff-trial: the abstract agrees with the documents
+    good: handoff-trial: every view read
+    bad:  handoff-trial: MISMATCH fab_: 356 pins on M6, the guide gives M4 and M5
+    bad:  handoff-trial: MISMATCH west edge: the guide gives M5, but no pin of fab_ is on it
+    bad:  handoff-trial: abstract failed
+
 Trial handoff-eco-c1f6d8e
 =========================
 

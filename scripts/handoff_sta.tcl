@@ -128,8 +128,12 @@ foreach result $results {
 }
 close $channel
 
-# Compare with the model of the same corner and mode
+# Compare with the model of the same corner and mode.
+# A model may read less slack than the netlist, but never more than 2 ps above it,
+# and never lose a check that the netlist has.
 if {$view eq "netlist"} {
+  set model_excess_limit 2.0
+  set optimistic {}
   set channel [open $trial_dir/slack_${mode}_${corner}_model.txt]
   set model_results [split [string trim [read $channel]] "\n"]
   close $channel
@@ -144,11 +148,25 @@ if {$view eq "netlist"} {
     set difference -
     if {[string is double -strict $slack] && [string is double -strict $model_slack]} {
       set difference [format %+.1f [expr {$model_slack - $slack}]]
+      if {$model_slack - $slack > $model_excess_limit} {
+        lappend optimistic "$group $direction $check $difference ps"
+      }
+    } elseif {[string is double -strict $slack]} {
+      lappend optimistic "$group $direction $check has no path in the model"
     }
     puts $channel [format "%-5s %-6s %-6s %-3s %-5s %9s %9s %10s" $mode [string toupper $corner] $group $direction $check $model_slack $slack $difference]
   }
   close $channel
   puts "handoff-trial: model against netlist, slack in ps"
   puts [exec cat $trial_dir/compare_${mode}_$corner.txt]
+  set where "mode $mode at [string toupper $corner]"
+  foreach line $optimistic {
+    puts "handoff-trial: OPTIMISTIC model of $where: $line"
+  }
+  if {[llength $optimistic]} {
+    error "handoff-trial: the model of $where reads more than $model_excess_limit ps above the netlist\
+      in [llength $optimistic] port groups"
+  }
+  puts "handoff-trial: the model of $where reads at most $model_excess_limit ps above the netlist"
 }
 puts "handoff-trial: done with $label"

@@ -134,18 +134,76 @@ if {[dict size $ports] < 40} {
 }
 puts "handoff-trial: doc/interface.rst gives [dict size $ports] ports"
 
-# Read the pin layers that the integration notes give
-set notes [read_text doc/integration.rst]
-set layers {}
-foreach {prefix pattern} {fab_ {Fabric pins sit on (M\d) and (M\d)} link {Link pins sit on (M\d) and (M\d)}} {
-  if {![regexp $pattern $notes -> first second]} {
-    error "handoff-trial: doc/integration.rst states no layers for the $prefix pins"
+# Read the pin table of the integration guide
+set guide [expr {[info exists ::env(ETU_GUIDE)] ? $::env(ETU_GUIDE) : "doc/integration.rst"}]
+set lines [split [read_text $guide] "\n"]
+set start [lsearch -regexp $lines {^\.\. list-table:: Pins by edge\s*$}]
+if {$start < 0} {
+  error "handoff-trial: $guide has no table Pins by edge"
+}
+set table {}
+foreach line [lrange $lines [expr {$start + 1}] end] {
+  if {[regexp {^\S} $line]} {
+    break
   }
-  dict set layers $prefix [list $first $second]
+  if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+    lappend table [list [string trim $cell]]
+  } elseif {[llength $table] && [regexp {^\s+- (.*)$} $line -> cell]} {
+    set row [lindex $table end]
+    lappend row [string trim $cell]
+    lset table end $row
+  } elseif {[string trim $line] ne "" && ([llength $table] || ![regexp {^\s+:[\w-]+:} $line])} {
+    error "handoff-trial: cannot parse the line \"[string trim $line]\" of the table Pins by edge in $guide"
+  }
 }
-if {![regexp {``VDD`` and ``VSS``, with pins on (M\d)} $notes -> supply_layer]} {
-  error "handoff-trial: doc/integration.rst states no layer for the supply pins"
+set header [lindex $table 0]
+foreach {column title} {edge_column Edge ports_column Ports layers_column Layers} {
+  set $column [lsearch -exact $header $title]
+  if {[set $column] < 0} {
+    error "handoff-trial: the table Pins by edge in $guide has no column $title"
+  }
 }
+if {[llength $table] < 2} {
+  error "handoff-trial: the table Pins by edge in $guide has no rows"
+}
+
+# Turn each row into its side, port groups and layers
+set edge_sides {west west east east north north south south {over the core} inside}
+set word_groups {APB apb_ resets {tclk_rst_n presetn}}
+set guide_rows {}
+foreach row [lrange $table 1 end] {
+  if {[llength $row] != [llength $header]} {
+    error "handoff-trial: the row \"[join $row { | }]\" in $guide has [llength $row] of [llength $header] columns"
+  }
+  set edge [lindex $row $edge_column]
+  if {![dict exists $edge_sides $edge]} {
+    error "handoff-trial: unknown edge \"$edge\" in $guide"
+  }
+  set side [dict get $edge_sides $edge]
+  set groups {}
+  foreach item [split [lindex $row $ports_column] ","] {
+    set item [string trim $item]
+    if {[regexp {^``(\w+)``$} $item -> name]} {
+      lappend groups $name
+    } elseif {[dict exists $word_groups $item]} {
+      lappend groups {*}[dict get $word_groups $item]
+    } else {
+      error "handoff-trial: unknown port group \"$item\" on the $edge edge in $guide"
+    }
+  }
+  set allowed [regexp -all -inline {[^\s,]+} [regsub -all {\s+and\s+} [lindex $row $layers_column] ","]]
+  if {![llength $allowed]} {
+    error "handoff-trial: no layer for the $edge edge in $guide"
+  }
+  foreach name $allowed {
+    set tech_layer [$tech findLayer $name]
+    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
+      error "handoff-trial: unknown layer \"$name\" for the $edge edge in $guide"
+    }
+  }
+  lappend guide_rows [list $edge $side $groups $allowed]
+}
+puts "handoff-trial: $guide gives [llength $guide_rows] rows of pins by edge"
 
 # Find the side and layers of every pin of the placed block
 set pin_sides {}
@@ -216,19 +274,10 @@ dict for {port fields} $ports {
       }
     }
   }
-  foreach {prefix allowed} $layers {
-    if {[string match $prefix* $port]} {
-      foreach name $used {
-        if {$name ni $allowed} {
-          mismatch "$port: a pin on $name, documented [join $allowed { and }]"
-        }
-      }
-    }
-  }
   puts [format "handoff-trial: %-16s %-3s %4d pins on %-5s %s" $port $direction [llength $bits] $side [lsort $used]]
 }
 
-# Every other pin must be a supply on its documented layer
+# Every other pin must be a supply
 foreach mterm [$master getMTerms] {
   set pin [$mterm getName]
   if {$pin in $counted} {
@@ -236,12 +285,69 @@ foreach mterm [$master getMTerms] {
   }
   if {[$mterm getSigType] in {POWER GROUND}} {
     puts "handoff-trial: supply $pin on [dict get $pin_layers $pin]"
-    if {[dict get $pin_layers $pin] ne $supply_layer} {
-      mismatch "$pin: supply on [dict get $pin_layers $pin], documented $supply_layer"
-    }
   } else {
     mismatch "$pin: in the abstract, but not in doc/interface.rst"
   }
+}
+
+# Compare every row of the guide's pin table with the pins of its groups
+set pin_rows {}
+foreach row $guide_rows {
+  lassign $row edge side groups allowed
+  set row_layers {}
+  foreach group $groups {
+    set pins {}
+    foreach pin [dict keys $pin_sides] {
+      set base [regsub {\[\d+\]$} $pin ""]
+      if {[string index $group end] eq "_" ? [string match $group* $base] : $base eq $group} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      mismatch "$group: on the $edge edge in $guide, but the abstract has no pin"
+      continue
+    }
+    set sides {}
+    set layers {}
+    foreach pin $pins {
+      if {[dict exists $pin_rows $pin]} {
+        mismatch "$pin: in the rows of both the [dict get $pin_rows $pin] and the $edge edge in $guide"
+      }
+      dict set pin_rows $pin $edge
+      dict incr sides [join [dict get $pin_sides $pin] {, }]
+      foreach name [dict get $pin_layers $pin] {
+        dict incr layers $name
+        if {$name ni $row_layers} {
+          lappend row_layers $name
+        }
+      }
+    }
+    dict for {found count} $sides {
+      if {$found ne $side} {
+        mismatch "$group: $count pins on $found, the guide gives the $edge edge"
+      }
+    }
+    dict for {name count} $layers {
+      if {$name ni $allowed} {
+        mismatch "$group: $count pins on $name, the guide gives [join $allowed { and }]"
+      }
+    }
+    puts [format "handoff-trial: %-13s %-12s %4d pins on %s" $edge $group [llength $pins] [lsort [dict keys $layers]]]
+  }
+  foreach name $allowed {
+    if {$name ni $row_layers} {
+      mismatch "$edge edge: the guide gives $name, but no pin of [join $groups {, }] is on it"
+    }
+  }
+}
+set unlisted {}
+foreach pin [dict keys $pin_sides] {
+  if {![dict exists $pin_rows $pin]} {
+    dict incr unlisted [regsub {\[\d+\]$} $pin ""]
+  }
+}
+dict for {base count} $unlisted {
+  mismatch "$base: $count pins in no row of the table Pins by edge in $guide"
 }
 
 # Find the top's tracks on the reserved layer that a wire can use over the block

@@ -5,6 +5,7 @@ NUM_CORES ?= 8
 SIGNOFF := signoff run signoff/etu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 include flow/flow.mk
+include eco/eco.mk
 include flow/views.mk
 include tb/tb.mk
 include model/model.mk
@@ -16,7 +17,7 @@ OWN_CHECKS := check-layout scan-sim xsim
 
 CI_MODES := func shift
 
-.PHONY: ci ci-function ci-early $(CI_MODES:%=ci-floorplan-%) lint signoff
+.PHONY: ci ci-function ci-early $(CI_MODES:%=ci-floorplan-%) lint signoff signoff-1.0
 
 # Checks of every landing. The function checks need only the sources, so they run beside the flow,
 # and the floorplan check of each mode runs beside the early sign-off once placement is done.
@@ -25,6 +26,7 @@ ci:
 
 # Clear MAKEFLAGS for signoff, which builds the bench with a make and job count of its own
 ci-function:
+	signoff validate signoff/etu_eco.toml
 	MAKEFLAGS= $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # check-floorplan, one session a mode
@@ -38,16 +40,27 @@ ci-early: place
 lint:
 	verilator --lint-only -Wall --top-module etu $(ETU_RTL) tb/models/*.sv
 
-# Whole sign-off: the block to GDS and its hand-off views, the signoff command and the project's own checks.
-# Every part runs, and the target fails if any part fails.
+# Whole sign-off: release 1.0's block to GDS, its clock-layer ECO, the ECO's hand-off views, the signoff command
+# on the ECO's configuration and the project's own checks on the ECO's block. Every part runs, and the target
+# fails if any part fails.
+ECO_SIGNOFF := signoff run signoff/etu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+ECO_CHECK_VARS := FLOW_DIR=$(FLOW_DIR) LAYOUT_DB=$(ECO_DIR)/6_final.odb SCAN_ODB=$(ECO_DIR)/6_final.odb
+
 signoff:
 	@status=0; \
-	$(MAKE) gds || exit 1; \
-	$(MAKE) handoff || status=1; \
-	$(SIGNOFF) --out build/signoff/etu || status=1; \
+	$(MAKE) eco-gds || exit 1; \
+	$(MAKE) handoff VIEW_DIR=$(ECO_DIR) || status=1; \
+	$(ECO_SIGNOFF) --out build/signoff/etu_eco || status=1; \
 	for target in $(OWN_CHECKS); do \
-	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
+	  $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	cp $(CHECK_DIR)/clock_layers.txt $(HANDOFF_DIR)/clock_layers.txt || status=1; \
 	cp $(CHECK_DIR)/logs/layout.log $(HANDOFF_DIR)/layout_checks.txt || status=1; \
+	exit $$status
+
+# Sign-off of release 1.0's block alone, as its records give it
+signoff-1.0:
+	@status=0; \
+	$(MAKE) gds || exit 1; \
+	$(SIGNOFF) --out build/signoff/etu || status=1; \
 	exit $$status

@@ -2,11 +2,13 @@
 
 HANDOFF_DIR ?= build/handoff
 
+# The block handed off is the clock-layer ECO's
+VIEW_DIR ?= $(ECO_DIR)
 VIEWS := etu.gds etu.lef etu.v etu.spef etu_func.sdc etu_shift.sdc etu_ss.lib etu_tt.lib etu_ff.lib \
          etu_shift_ss.lib etu_shift_ff.lib
-VIEW_INPUTS := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl flow/views.mk \
+VIEW_INPUTS := $(VIEW_DIR)/6_final.odb $(VIEW_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl flow/views.mk \
                constraints/etu_func.sdc constraints/etu_shift.sdc $(FLOW_COMMON)
-VIEW_RUN = $(LOGGED) 'env ETU_HANDOFF=$(HANDOFF_DIR) $(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(2).log'
+VIEW_RUN = $(LOGGED) 'env ETU_BUILD=$(VIEW_DIR) ETU_HANDOFF=$(HANDOFF_DIR) $(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/logs/$(2).log'
 
 .PHONY: handoff handoff-trial
 
@@ -14,15 +16,15 @@ handoff: $(HANDOFF_DIR)/etu.lef
 	@for view in $(VIEWS); do test -s $(HANDOFF_DIR)/$$view || { echo "missing view $$view"; exit 1; }; done
 	@echo "hand-off views in $(HANDOFF_DIR): $(VIEWS)"
 
-$(HANDOFF_DIR)/views.key: flow-force $(FLOW_DIR)/6_final.gds
+$(HANDOFF_DIR)/views.key: flow-force $(VIEW_DIR)/6_final.gds
 	$(call write_key,$(VIEW_INPUTS))
 
 # The SPEF also serves the own layout checks; the timing models read the written SDC of their mode
 $(HANDOFF_DIR)/etu.lef: $(HANDOFF_DIR)/views.key
-	@mkdir -p $(FLOW_DIR)/logs
+	@mkdir -p $(VIEW_DIR)/logs
 	$(call VIEW_RUN,ETU_VIEW=spef,7_spef)
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/etu.spef
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/etu.gds
+	cp $(VIEW_DIR)/6_final.spef $(HANDOFF_DIR)/etu.spef
+	cp $(VIEW_DIR)/6_final.gds $(HANDOFF_DIR)/etu.gds
 	$(call VIEW_RUN,ETU_VIEW=abstract,7_abstract)
 	$(call VIEW_RUN,ETU_VIEW=sdc ETU_MODE=func,7_sdc_func)
 	$(call VIEW_RUN,ETU_VIEW=sdc ETU_MODE=shift,7_sdc_shift)

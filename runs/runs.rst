@@ -181,6 +181,39 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 0 router markers
      - 12,171
+   * - trunkaccess-82b34d1
+     - working tree of 82b34d1, from the global route of release 1.0
+     - 32
+     - detailed route of the clock trunks alone on M5 and M6 with via access on M1 (trial), stopped in its first pass
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 243 pins not reached (DRT-0255)
+     - 12,171
+   * - trunkfence-82b34d1
+     - working tree of 82b34d1, from the global route of release 1.0
+     - 32
+     - detailed route of the clock trunks alone, M1 to M4 fenced but for the pin windows (trial), stopped in its second pass
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 181 router markers after the first pass
+     - 12,171
+   * - eco-trunks-82b34d1
+     - working tree of 82b34d1, from the final database of release 1.0, fourteen threads
+     - 32
+     - clock-layer ECO: first trunk route and further trunk rounds
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 8 router markers after the first trunk route
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -191,7 +224,7 @@ Records of the runs that decided something:
 * ``runs/synth-depth.rst``: the window depth from the first synthesis.
 * ``runs/place-merge.rst``: the merge's egress queue and closed flag after the first placement.
 * ``runs/groute-trial.rst``: overflow and setup at the trial global route.
-* ``runs/trunks.rst``: the clock route of the trunks, the clock-layer figures after the detailed route, and the routed ECOs of the new route.
+* ``runs/trunks.rst``: the clock route of the trunks, the clock-layer figures after the detailed route, the routed ECOs of the new route, and the clock-layer ECO of release 1.1.
 * ``runs/ci-time.rst``: CI time by part, before and after the parallel CI targets.
 * ``runs/handoff.rst``: the trial of the hand-off views.
 * ``runs/closure.rst``: the first pass to GDS, stage by stage, and the routed ECO.

@@ -260,3 +260,75 @@ It cut 7,462 guides, converged in four passes (166, 7, 3 and 0 markers) in 25 mi
 The cut halves the stacks that reach just past 0.32 um, but the router still leaves the guides, since it treats them as a preference, and the runs of over 1 um, 81 um of them on M4, hardly change.
 Most of the remaining shapes are still at the inputs of the leaf buffers (634 of the BUFx8 inputs).
 The cut has not been put into the flow, because it was tried only with the trunks routed alone and leaves the check failing; the routed block of eco-c1f6d8e stays the one measured.
+
+Fourth attempt: the trunks routed on M5 and M6 alone
+=====================================================
+
+Release 1.1 moves the trunks by a metal-only ECO on the routed block of release 1.0, so the next attempts constrain the wire itself rather than the guides.
+Each was tried first with the trunks routed alone on the global route of release 1.0 (``scripts/trunk_route_trial.tcl``), as before.
+
+Run trunkaccess-82b34d1 set the routing layers to M5 and M6 (``set_routing_layers -signal M5-M6``) with M1 as the via-access layer (``detailed_route -via_access_layer M1``), so that below M5 the router has no planar edge and only a via stack can reach a pin.
+The router refuses a guide outside that range (DRT-0155) and a guide set that no longer joins a pin (DRT-0218, when the guides below M5 were only dropped), so each trunk guide off M5 and M6 was moved onto both layers (7,462 guides).
+The route never got past the first pass.
+In the first two minutes the router could not connect 243 pins of the leaf-level trunks, and the kernel then stopped the session at 49 GB::
+
+    trunk route: 7462 trunk guides off M5 and M6 moved onto both; routing on M5-M6 with via access on M1
+    [ERROR DRT-0255] Maze Route cannot find path of net clknet_7_0__leaf_tclk in worker of routeBox ( 0 71820 ) ( 3990 75810 ).
+    Failed to find a path between pin  and source aps:
+
+The cause is the router's grid, not other wires, since there were none.
+Below its lowest routing layer the router adds a via between two layers only where a track of the lower layer crosses a track of the upper one.
+The M3 tracks lie at x = 0.009 + 0.036k um and the M5 tracks at x = 0.012 + 0.048k um, so no M3 track ever meets an M5 track, and without a planar step on M4 no path joins an M1 access point to M5.
+A via stack at a pin therefore needs a short jog on M3 or M4 in any case, which the reach of 0.32 um allows.
+
+Run trunkfence-82b34d1 kept the normal routing layers and fenced the trunks in instead.
+Obstructions covered M1 to M4 over the whole die but a window around each trunk pin, the pin grown by the reach (1,881 windows, 4,195 obstructions a layer), and the route stopped at M6, so that a trunk could leave M5 and M6 only inside a window.
+The first pass took 15:44 with eight threads and left 181 markers, with the trunk wire below M5 at 36, 148 and 159 um on M2, M3 and M4, all of it inside the windows, and none on M7::
+
+    trunk route: 1881 pin windows of 0.32 um; 4195 obstructions on each of M1, M2, M3, M4
+    [INFO DRT-0199]   Number of violations = 181.
+
+The second pass ran at about a third of the first pass's speed and stood at 121 markers after 16 minutes, so the run was stopped there and saved no database.
+The fence's obstructions spanned up to the die's height, and each router worker read them whole.
+The ECO below therefore cuts the fence into tiles of a worker's box (seven gcells) and leaves M1, on which the router lays no wire, out of it.
+
+The clock-layer ECO
+===================
+
+The ECO (``eco/``, run by ``make eco``) starts from release 1.0's ``6_final.odb`` and changes only wires and vias.
+Its stages save a database each and are keyed by the content of their inputs, as the flow's are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it does
+   * - ``7_1_trunks`` (``eco/trunk_route.py``)
+     - Destroys the 181 trunks' wires and routes them again from their guides, on M2 to M6, while every other net is held: marked special for the session, its wire detached, and its shapes on V4 to V6, M5 and M6 taken as obstructions. A fence of obstructions covers M2 to M4 but a window around each trunk pin, the pin grown by the 0.32 um reach and the layer's spacing, so a trunk leaves M5 and M6 only within reach of a pin.
+   * - ``7_2_trunks`` (``eco/trunk_repair.sh``, ``eco/trunk_repair.py``)
+     - The fence opens the windows of every trunk at once, so a trunk can still drop into the window of another trunk's pin. Each round, in a session of its own, finds the trunks with markers or with wire beyond the reach of their own pins, as the layout check counts it, and routes again those whose guides, grown by a gcell, stay clear of each other's pin windows, with only their own windows open. It stops when no trunk is left, or after eight rounds.
+   * - ``7_3_route`` (``eco/neighbour_route.sh``, ``eco/neighbour_route.py``)
+     - Unroutes every other net that a trunk shape overlaps or comes within its layer's spacing of, holds the trunks as obstructions and special nets, and routes on M2 to M7 as the flow does. A stop on a pin without access point (DRT-1231) is handled as in the flow's routed ECOs.
+   * - ``6_final`` (``eco/final.tcl``)
+     - Checks the placement and writes the ECO's final database and DEF, from which ``make eco-gds`` streams the GDS.
+
+Three behaviours of the router shaped these stages, each seen in a run of this work:
+
+* With other nets held out as special nets, the router's database update destroys their wires. A trial that held all but one trunk left one net routed in the whole block, so the held nets' wires are detached for the route and attached again after it, and each stage compares a digest of every held net's shapes before and after.
+* In the same set-up the router crashed at its database update of the access points it had computed (signal 11 in ``updateDbAccessPoints``), also with no fence. With ``-no_pin_access`` it takes the access points of the database and finished, so every ECO route uses that option.
+* A second ``detailed_route`` in one session kept the router's view of the first, in which the nets held then were special, and destroyed the wires of 60 trunks that the first had routed. Each round of ``7_2_trunks`` is therefore a session of its own, and every stage fails if a trunk is left without a wire.
+
+First trunk route
+-----------------
+
+Run eco-trunks-82b34d1 ran ``7_1_trunks`` with fourteen threads from the working tree of 82b34d1.
+It held 87,873 nets and 85,993 of their shapes, fenced each of M2 to M4 with 9,137 obstructions around 1,881 pin windows, and routed in 29:20 at a peak of 25.1 GB.
+The markers went from 248 after the first pass to 8 after the sixth, and stayed there to the fifteenth, all on M4 against the fence::
+
+    eco: 87873 other nets held out, 85993 of their shapes on M5, M6, V4, V5, V6 held as obstructions
+    eco: 1881 pin windows on M4, 9138 fence obstructions
+    [INFO DRT-0199]   Number of violations = 8.
+    eco: the wires of every other net are unchanged
+
+The layout check on this database found the trunks at 48.4, 163.0 and 188.0 um on M2, M3 and M4, against 4,498.6 um on M5 and 4,363.4 um on M6, with none on M7, and failed with 205 problems and 50.0 um of wire beyond the reach of the net's own pins.
+A reading of the shapes found 198 of them past the reach of their own net's pins, the longest up to 8 um of M4 inside the windows of other trunks' pins, and with the 8 markers 80 trunks to route again.

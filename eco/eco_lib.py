@@ -1,0 +1,244 @@
+# Shared steps of the clock-layer ECO
+
+import hashlib
+import json
+import os
+
+import odb
+from openroad import Design, Tech
+
+
+# The Tech object must outlive the session, since its destructor frees the database
+_sessions = []
+
+
+def open_design(database):
+    tech = Tech()
+    design = Design(tech)
+    design.evalTclString("source flow/lib.tcl")
+    for lef in design.evalTclString("lef_files").split():
+        tech.readLef(lef)
+    design.readDb(database)
+    design.evalTclString("source flow/trunks.tcl")
+    design.evalTclString(f"set_thread_count {int(os.environ['NUM_CORES'])}")
+    _sessions.append((tech, design))
+    print(f"eco: read {database}", flush=True)
+    return design, design.getBlock()
+
+
+def tcl_list(design, script):
+    return design.evalTclString(script).split()
+
+
+def trunk_names(design):
+    return set(tcl_list(design, "join [lmap net [clock_trunk_nets] {$net getName}] { }"))
+
+
+def clock_layers(design):
+    return tcl_list(design, "set clock_layers")
+
+
+# Via geometry, cached by via name: each box as an offset from the via's bounding box
+_via_boxes = {}
+
+
+def _via_shapes(shape):
+    via = shape.getTechVia() or shape.getVia()
+    name = via.getName()
+    if name not in _via_boxes:
+        bbox = via.getBBox()
+        _via_boxes[name] = (bbox.xMin(), bbox.yMin(),
+                            [(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                             for box in via.getBoxes()])
+    x_ref, y_ref, boxes = _via_boxes[name]
+    dx = shape.xMin() - x_ref
+    dy = shape.yMin() - y_ref
+    return [(layer, x0 + dx, y0 + dy, x1 + dx, y1 + dy) for layer, x0, y0, x1, y1 in boxes]
+
+
+def net_shapes(net):
+    """Every routed shape of a net as (layer, x0, y0, x1, y1); a via gives its cut and both enclosures."""
+    wire = net.getWire()
+    if wire is None:
+        return []
+    shapes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                shapes.extend(_via_shapes(shape))
+            else:
+                shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+def wire_digest(nets):
+    """A digest of the routed shapes of the named nets, to show that a session left them alone."""
+    digest = hashlib.sha256()
+    for net in sorted(nets, key=lambda item: item.getName()):
+        digest.update(net.getName().encode())
+        for shape in sorted(net_shapes(net)):
+            digest.update(repr(shape).encode())
+    return digest.hexdigest()
+
+
+def hold_out(nets):
+    """Keep nets out of a route: mark them special, so that the router neither routes nor reads them,
+    stash their guides, and detach their wires, since the router's database update destroys the wires
+    of special nets."""
+    stash = {}
+    wires = {}
+    for net in nets:
+        guides = []
+        for guide in net.getGuides():
+            box = guide.getBox()
+            via_layer = guide.getViaLayer() or guide.getLayer()
+            guides.append([guide.getLayer().getName(), via_layer.getName(),
+                           box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                           bool(guide.isCongested()), bool(guide.isConnectedToTerm())])
+        stash[net.getName()] = guides
+        wire = net.getWire()
+        if wire is not None:
+            wire.detach()
+            wires[net.getName()] = wire
+        net.clearGuides()
+        net.setSpecial()
+    return {"guides": stash, "wires": wires}
+
+
+def give_back(block, held):
+    tech = block.getTech()
+    restored = 0
+    for name, guides in held["guides"].items():
+        net = block.findNet(name)
+        net.clearSpecial()
+        if net.getWire() is not None:
+            raise RuntimeError(f"eco: held net {name} has a wire of its own after the route")
+        if name in held["wires"]:
+            held["wires"][name].attach(net)
+        for layer, via_layer, x0, y0, x1, y1, congested, to_term in guides:
+            guide = odb.dbGuide.create(net, tech.findLayer(layer), tech.findLayer(via_layer),
+                                       odb.Rect(x0, y0, x1, y1), congested)
+            if to_term:
+                guide.setIsConnectedToTerm(True)
+            restored += 1
+    return restored
+
+
+def obstruct(block, shapes):
+    """Obstructions over shapes, (layer, x0, y0, x1, y1) each; returns their boxes for a later release."""
+    tech = block.getTech()
+    layers = {}
+    boxes = []
+    for layer, x0, y0, x1, y1 in shapes:
+        if layer not in layers:
+            layers[layer] = tech.findLayer(layer)
+        odb.dbObstruction.create(block, layers[layer], x0, y0, x1, y1)
+        boxes.append([layer, x0, y0, x1, y1])
+    return boxes
+
+
+def release(block, boxes):
+    """Destroy the obstructions that obstruct() made, matched by layer and box, and fail on any left unmatched."""
+    wanted = {}
+    for box in boxes:
+        key = tuple(box)
+        wanted[key] = wanted.get(key, 0) + 1
+    doomed = []
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        key = (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if wanted.get(key, 0) > 0:
+            wanted[key] -= 1
+            doomed.append(obstruction)
+    missing = sum(wanted.values())
+    if missing:
+        raise RuntimeError(f"eco: {missing} obstructions of this ECO not found")
+    for obstruction in doomed:
+        odb.dbObstruction.destroy(obstruction)
+    return len(doomed)
+
+
+def save_json(path, data):
+    with open(path, "w") as handle:
+        json.dump(data, handle)
+
+
+def load_json(path):
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def pin_windows(block, nets, reach):
+    """Each pin of the nets, grown by reach and kept inside the die."""
+    die = block.getDieArea()
+    windows = []
+    for net in nets:
+        boxes = [term.getBBox() for term in net.getITerms()] + [term.getBBox() for term in net.getBTerms()]
+        for box in boxes:
+            windows.append((max(die.xMin(), box.xMin() - reach), max(die.yMin(), box.yMin() - reach),
+                            min(die.xMax(), box.xMax() + reach), min(die.yMax(), box.yMax() + reach)))
+    return windows
+
+
+def outside(area, windows):
+    """An area (x0, y0, x1, y1) less the union of the windows, as rectangles: slabs between window edges in y, gaps in x."""
+    ax0, ay0, ax1, ay1 = area
+    windows = [(max(ax0, w[0]), max(ay0, w[1]), min(ax1, w[2]), min(ay1, w[3])) for w in windows]
+    windows = [w for w in windows if w[0] < w[2] and w[1] < w[3]]
+    ys = sorted({ay0, ay1} | {w[1] for w in windows} | {w[3] for w in windows})
+    pending = sorted(windows, key=lambda w: w[1])
+    active = []
+    index = 0
+    rects = []
+    for y0, y1 in zip(ys, ys[1:]):
+        while index < len(pending) and pending[index][1] <= y0:
+            active.append(pending[index])
+            index += 1
+        active = [w for w in active if w[3] > y0]
+        x = ax0
+        for w in sorted(active):
+            if w[0] > x:
+                rects.append([x, y0, w[0], y1])
+            x = max(x, w[2])
+        if x < ax1:
+            rects.append([x, y0, ax1, y1])
+
+    # join each rectangle with the one of the same x span directly below it
+    open_rects = {}
+    merged = []
+    for rect in rects:
+        x0, y0, x1, y1 = rect
+        key = (x0, x1, y0)
+        if key in open_rects:
+            index = open_rects.pop(key)
+            merged[index][3] = y1
+        else:
+            index = len(merged)
+            merged.append(rect)
+        open_rects[(x0, x1, y1)] = index
+    return merged
+
+
+def fence(block, windows, tile):
+    """The die less the windows, in tiles of pitch tile, so that the router's checks read only nearby pieces."""
+    die = block.getDieArea()
+    by_tile = {}
+    for w in windows:
+        for gx in range(w[0] // tile, (w[2] - 1) // tile + 1):
+            for gy in range(w[1] // tile, (w[3] - 1) // tile + 1):
+                by_tile.setdefault((gx, gy), []).append(w)
+    rects = []
+    for gx in range(die.xMin() // tile, (die.xMax() - 1) // tile + 1):
+        for gy in range(die.yMin() // tile, (die.yMax() - 1) // tile + 1):
+            area = (max(die.xMin(), gx * tile), max(die.yMin(), gy * tile),
+                    min(die.xMax(), (gx + 1) * tile), min(die.yMax(), (gy + 1) * tile))
+            if (gx, gy) in by_tile:
+                rects.extend(outside(area, by_tile[(gx, gy)]))
+            else:
+                rects.append(list(area))
+    return rects

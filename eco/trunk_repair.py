@@ -1,0 +1,145 @@
+# One more route of the trunks that leave M5 and M6 beyond the reach of their own pins
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_lib  # noqa: E402
+
+build = os.environ["ETU_BUILD"]
+reach_um = float(os.environ.get("ETU_ECO_REACH", "0.32"))
+round_number = int(os.environ["ETU_ECO_ROUND"])
+last_round = int(os.environ["ETU_ECO_ROUNDS"])
+start = "7_1_trunks" if round_number == 1 else f"7_2_trunks_{round_number - 1}"
+design, block = eco_lib.open_design(f"{build}/{start}.odb")
+tech = block.getTech()
+os.makedirs(f"{build}/reports", exist_ok=True)
+
+trunks = eco_lib.trunk_names(design)
+clock_layers = eco_lib.clock_layers(design)
+low, high = clock_layers
+reach = round(reach_um * block.getDbUnitsPerMicron())
+tile = 7 * block.getGCellTileSize()
+hold_layers = {"V4", low, "V5", high, "V6"}
+
+
+def pin_boxes(net):
+    boxes = [term.getBBox() for term in net.getITerms()] + [term.getBBox() for term in net.getBTerms()]
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
+
+
+def strays(net):
+    """Shapes off the clock layers that lie beyond the reach of every pin of the net itself, as the layout check counts them."""
+    pins = pin_boxes(net)
+    found = []
+    for shape in eco_lib.net_shapes(net):
+        layer, x0, y0, x1, y1 = shape
+        if not layer.startswith("M") or layer in clock_layers:
+            continue
+        if not any(x0 >= px0 - reach and y0 >= py0 - reach and x1 <= px1 + reach and y1 <= py1 + reach
+                   for px0, py0, px1, py1 in pins):
+            found.append(shape)
+    return found
+
+
+def marked(report):
+    if not os.path.exists(report):
+        return set()
+    with open(report) as handle:
+        names = set(re.findall(r"net:(\S+)", handle.read()))
+    unknown = names - trunks
+    if unknown:
+        raise SystemExit(f"eco: markers on nets that are not trunks: {sorted(unknown)[:5]}")
+    return names
+
+
+def overlaps(boxes, others):
+    return any(a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1] for a in boxes for b in others)
+
+
+def apart(nets, margin):
+    """A subset of the nets in which no net's guides, grown by the margin, come near the pin windows of another,
+    so that no trunk of a round can reach a pin window of another trunk of the same round."""
+    chosen_windows = []
+    chosen_regions = []
+    chosen = []
+    for net in sorted(nets, key=lambda item: (len(item.getGuides()), item.getName())):
+        windows = eco_lib.pin_windows(block, [net], reach)
+        region = []
+        for guide in net.getGuides():
+            box = guide.getBox()
+            region.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+        if overlaps(windows, chosen_regions) or overlaps(region, chosen_windows):
+            continue
+        chosen.append(net)
+        chosen_windows.extend(windows)
+        chosen_regions.extend(region)
+    return chosen
+
+
+# Each round is a session of its own, since a second route in one session reuses the router's view of the
+# first, in which the nets held then are special, and its database update destroys their wires
+nets = [net for net in block.getNets() if not net.isSpecial()]
+trunk_nets = [net for net in nets if net.getName() in trunks]
+unrouted = [net.getName() for net in trunk_nets if net.getWire() is None]
+if unrouted:
+    raise SystemExit(f"eco: {len(unrouted)} trunks have no wire, {unrouted[0]} first")
+names = marked(f"{build}/reports/{start}_drc.rpt")
+failing = [net for net in trunk_nets if net.getName() in names or strays(net)]
+print(f"eco: round {round_number}: {len(failing)} trunks with markers or wire beyond their own pins' reach", flush=True)
+if not failing or round_number > last_round:
+    if failing:
+        print(f"eco: {len(failing)} trunks still fail after {last_round} rounds: "
+              + " ".join(sorted(net.getName() for net in failing)), flush=True)
+    design.evalTclString(f"write_db {build}/7_2_trunks.odb")
+    print(f"eco: saved {build}/7_2_trunks.odb", flush=True)
+    raise SystemExit(0)
+
+# Route the failing trunks whose windows lie apart, each with only its own windows open below M5
+retried = apart(failing, block.getGCellTileSize())
+retried_names = {net.getName() for net in retried}
+held_nets = [net for net in nets if net.getName() not in retried_names]
+before = eco_lib.wire_digest(held_nets)
+windows = eco_lib.pin_windows(block, retried, reach)
+
+
+def inside(shape):
+    layer, x0, y0, x1, y1 = shape
+    return any(x0 < w[2] and x1 > w[0] and y0 < w[3] and y1 > w[1] for w in windows)
+
+
+# Hold every other trunk whole, and the other nets on the clock layers but inside the retried trunks'
+# windows, whose wires there are left to the neighbour route
+held = []
+for net in held_nets:
+    for shape in eco_lib.net_shapes(net):
+        if net.getName() in trunks or (shape[0] in hold_layers and not inside(shape)):
+            held.append(shape)
+boxes = eco_lib.obstruct(block, held)
+stash = eco_lib.hold_out(held_nets)
+for layer in ("M2", "M3", "M4"):
+    grown = reach + tech.findLayer(layer).getSpacing()
+    fence = eco_lib.fence(block, eco_lib.pin_windows(block, retried, grown), tile)
+    boxes += eco_lib.obstruct(block, [(layer, *rect) for rect in fence])
+print(f"eco: round {round_number}: {len(retried)} trunks routed again: {' '.join(sorted(retried_names))}", flush=True)
+
+for net in retried:
+    if net.getWire() is not None:
+        eco_lib.odb.dbWire.destroy(net.getWire())
+
+# Take the pin access points from the database, as the first route does
+design.evalTclString(f"set_routing_layers -signal M2-{high} -clock {low}-{high}")
+design.evalTclString(f"detailed_route -output_drc {build}/reports/7_2_trunks_{round_number}_drc.rpt "
+                     "-droute_end_iter 8 -no_pin_access -verbose 1")
+
+released = eco_lib.release(block, boxes)
+restored = eco_lib.give_back(block, stash)
+print(f"eco: {released} obstructions released, {restored} guides restored on {len(stash['guides'])} nets", flush=True)
+if eco_lib.wire_digest(held_nets) != before:
+    raise SystemExit("eco: the trunk route changed the wires of other nets")
+unrouted = [net.getName() for net in retried if net.getWire() is None]
+if unrouted:
+    raise SystemExit(f"eco: {len(unrouted)} retried trunks have no wire, {unrouted[0]} first")
+design.evalTclString(f"write_db {build}/7_2_trunks_{round_number}.odb")
+print(f"eco: saved {build}/7_2_trunks_{round_number}.odb", flush=True)

@@ -7,9 +7,15 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 ![Routed etu of release 1.0 (run signoff-2c637af): reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-route.png)
 
 This is **release 1.0** of etu, and the block is **not signed off**.
-`make signoff` built it at commit 2c637af from an empty build folder (run signoff-2c637af), and `signoff` gives SIGNOFF PASS on it in both modes at every corner, but the project's clock-layer check fails (`signoff/pending`), so `make signoff` exits with an error, while `signoff run signoff/etu.toml --release` on the same block gives SIGNOFF PASS (run release-2c637af), since the release bars see no open item of their own.
-The route stage routes the clock trunks first, on M5 and M6 alone, so no trunk guide leaves those layers, but the detailed router still puts 327.1 um of trunk wire on other layers beyond the 0.32 um reach of a pin's via stack; three attempts at it are recorded in `runs/trunks.rst`.
-The commits after 2c637af change only documents and run records, so the release commit builds the same block (`runs/release-1.0.rst`).
+`make signoff` built it at commit 2c637af from an empty build folder (run signoff-2c637af), and `signoff` gives SIGNOFF PASS on it in both modes at every corner, but the project's clock-layer check fails (`signoff/pending`), while `signoff run signoff/etu.toml --release` on the same block gives SIGNOFF PASS (run release-2c637af), since the release bars see no open item of their own.
+The detailed router put 327.1 um of trunk wire on other layers than M5 and M6 beyond the 0.32 um reach of a pin's via stack (`runs/release-1.0.rst`).
+
+Release 1.1 is in preparation and not made yet.
+It is a metal-only ECO on release 1.0's routed database (`eco/`, `make eco`), which routes the 181 clock trunks again on M5 and M6 with a fence of obstructions that leaves M2 to M4 open only within reach of the trunk pins, and then routes the nets beside the new trunks around them.
+The RTL, the netlist, the placement, the clock tree and the scripts that build release 1.0 are unchanged, so `make gds` still builds release 1.0's block, and `make signoff-1.0` signs it off alone.
+`make signoff` now builds release 1.0's database, then the ECO, writes the hand-off views from the ECO's block, and runs `signoff` on the ECO's configuration (`signoff/etu_eco.toml`, with a `[frozen]` table on release 1.0's database) and the own checks on the ECO's block.
+No such run has been made yet, and the ECO's stages are recorded in `runs/trunks.rst` as far as they have run.
+The figures below are release 1.0's.
 
 ## Targets and results
 
@@ -68,6 +74,7 @@ Closed:
 Open:
 
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow.
+* Release 1.1: the clock-layer ECO (`eco/`) has run its first trunk route and part of its further trunk rounds in steps (run eco-trunks-82b34d1, `runs/trunks.rst`). The neighbour route, the ECO's final database and GDS, its timing and hand-off views, `signoff run signoff/etu_eco.toml`, the own checks on its block, one `make signoff` from an empty build folder, the release run and the hand-off trial on its views have not been run.
 * Release 1.0 is made from the block of signoff-2c637af with the clock-layer miss listed: `make signoff` exits with an error on that own check, and `signoff run signoff/etu.toml --release` (run release-2c637af) gives SIGNOFF PASS with 28 checks passed, because the pending row names an own check that `signoff` does not make (`runs/release-1.0.rst`).
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of commit 2c637af, ci-2c637af, passed in 29:46 beside the four-thread release run): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 
@@ -80,7 +87,7 @@ Known weaknesses:
 * Two mutants survive: a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word.
 * The clock-layer check counts a trunk shape within 0.32 um of one of its pins as pin access, the reach of a via stack past one neighbour's track and an M5 strap pair; a stack that must pass more occupied tracks counts as a miss.
 * Mode `func` holds `scan_en` low and mode `shift` holds it high, so no view and neither mode times its switch between shift and capture.
-* The hand-off timing models read 46 to 96 ps more slack at the `tclk` inputs than the routed netlist (run handoff-eco-c1f6d8e), mostly because a model under ideal clocks takes its smallest insertion delay for setup and its largest for hold (`runs/handoff.rst`), and the input hold requirements in `doc/integration.rst` come from the models' arcs, which read about 16 ps below the netlist at `link2_rx_valid`.
+* The hand-off timing models were optimistic by 46 to 96 ps at the `tclk` inputs up to release 1.0. They are now written so that every port group reads the routed netlist's worst slack at every corner and mode in the hand-off trial (run handoff-models-82b34d1 in `runs/handoff.rst`), but only with ideal clocks and the SDC's drivers and loads, only in OpenSTA, and with a second clock-to-output group per output that a timer keeping one group per arc would lose.
 * The hand-off SDC times the ports against clock pins inside the block, as the block's own constraints do, and fixes its reference register from the SS session.
 
 ## Tools
@@ -92,6 +99,7 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 
 `bash .ci/run` runs `make ci`, which runs, side by side where they don't depend on each other, `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
-`make signoff` builds the block to GDS and its hand-off views, runs the whole `signoff run signoff/etu.toml`, then `make check-layout`, `make scan-sim` and `make xsim`, and fails if any part fails.
+`make signoff` builds release 1.0's block to GDS, then the clock-layer ECO (`make eco-gds`), writes the hand-off views from the ECO's block, runs the whole `signoff run signoff/etu_eco.toml`, then `make check-layout`, `make scan-sim` and `make xsim` on the ECO's block, and fails if any part fails; `make signoff-1.0` runs `signoff run signoff/etu.toml` on release 1.0's block.
+The ECO's stages took 29 minutes for the first trunk route with fourteen threads (run eco-trunks-82b34d1, 25 GB), and each further round of trunks about 15 minutes; the rest of the ECO has not been timed.
 From an empty build folder it took 3 hours 28 minutes to the hand-off views with `NUM_CORES=12` (run signoff-2c637af), 67 minutes of it in the detailed route and 43 and 38 in the two routed ECOs' routes, then 40 minutes for the sign-off run and 12 for the own checks, 4 hours 20 minutes in all; with the Makefile's eight threads the stage times of runs route-9c9a570 and eco-c1f6d8e add up to about five and a half hours. The detailed route needs about 33 GB, so run one at a time.
 Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

@@ -242,3 +242,51 @@ def fence(block, windows, tile):
             else:
                 rects.append(list(area))
     return rects
+
+
+def split_windows(pins, reach, gap):
+    """Each pin grown by reach, cut back where it meets another pin's window: at the middle between the two
+    pins, less half the gap on each side, along the axis in which the pins lie farther apart.
+    No wire can then join two windows below M5, and every window lies within reach of its own pin."""
+    windows = [[x0 - reach, y0 - reach, x1 + reach, y1 + reach] for x0, y0, x1, y1 in pins]
+    cell = 4 * reach
+    grid = {}
+    for index, (x0, y0, x1, y1) in enumerate(pins):
+        for gx in range((x0 - reach) // cell, (x1 + reach) // cell + 1):
+            for gy in range((y0 - reach) // cell, (y1 + reach) // cell + 1):
+                grid.setdefault((gx, gy), []).append(index)
+    for index, (ax0, ay0, ax1, ay1) in enumerate(pins):
+        near = set()
+        for gx in range((ax0 - 3 * reach) // cell, (ax1 + 3 * reach) // cell + 1):
+            for gy in range((ay0 - 3 * reach) // cell, (ay1 + 3 * reach) // cell + 1):
+                near.update(grid.get((gx, gy), ()))
+        window = windows[index]
+        for other in near:
+            if other == index:
+                continue
+            bx0, by0, bx1, by1 = pins[other]
+            grown = (bx0 - reach, by0 - reach, bx1 + reach, by1 + reach)
+            if not (window[0] < grown[2] and window[2] > grown[0] and window[1] < grown[3] and window[3] > grown[1]):
+                continue
+            half = (gap + 1) // 2
+            if max(bx0 - ax1, ax0 - bx1) >= max(by0 - ay1, ay0 - by1):
+                if bx0 + bx1 > ax0 + ax1:
+                    window[2] = max(ax1, min(window[2], (ax1 + bx0) // 2 - half))
+                else:
+                    window[0] = min(ax0, max(window[0], (bx1 + ax0) // 2 + half))
+            else:
+                if by0 + by1 > ay0 + ay1:
+                    window[3] = max(ay1, min(window[3], (ay1 + by0) // 2 - half))
+                else:
+                    window[1] = min(ay0, max(window[1], (by1 + ay0) // 2 + half))
+    return [tuple(window) for window in windows]
+
+
+def trunk_pins(nets):
+    """The pin boxes of the nets, cell pins and ports, with the name of each pin's net."""
+    pins = []
+    for net in nets:
+        for term in list(net.getITerms()) + list(net.getBTerms()):
+            box = term.getBBox()
+            pins.append((net.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return pins

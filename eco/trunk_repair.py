@@ -54,30 +54,6 @@ def marked(report):
     return names
 
 
-def overlaps(boxes, others):
-    return any(a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1] for a in boxes for b in others)
-
-
-def apart(nets, margin):
-    """A subset of the nets in which no net's guides, grown by the margin, come near the pin windows of another,
-    so that no trunk of a round can reach a pin window of another trunk of the same round."""
-    chosen_windows = []
-    chosen_regions = []
-    chosen = []
-    for net in sorted(nets, key=lambda item: (len(item.getGuides()), item.getName())):
-        windows = eco_lib.pin_windows(block, [net], reach)
-        region = []
-        for guide in net.getGuides():
-            box = guide.getBox()
-            region.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
-        if overlaps(windows, chosen_regions) or overlaps(region, chosen_windows):
-            continue
-        chosen.append(net)
-        chosen_windows.extend(windows)
-        chosen_regions.extend(region)
-    return chosen
-
-
 # Each round is a session of its own, since a second route in one session reuses the router's view of the
 # first, in which the nets held then are special, and its database update destroys their wires
 nets = [net for net in block.getNets() if not net.isSpecial()]
@@ -96,8 +72,9 @@ if not failing or round_number > last_round:
     print(f"eco: saved {build}/7_2_trunks.odb", flush=True)
     raise SystemExit(0)
 
-# Route the failing trunks whose windows lie apart, each with only its own windows open below M5
-retried = apart(failing, block.getGCellTileSize())
+# Route the failing trunks again, with only their own windows open below M5.
+# Each window is cut back where it meets another trunk pin's window, so that no wire below M5 joins two pins.
+retried = failing
 retried_names = {net.getName() for net in retried}
 held_nets = [net for net in nets if net.getName() not in retried_names]
 before = eco_lib.wire_digest(held_nets)
@@ -118,9 +95,12 @@ for net in held_nets:
             held.append(shape)
 boxes = eco_lib.obstruct(block, held)
 stash = eco_lib.hold_out(held_nets)
+pins = eco_lib.trunk_pins(trunk_nets)
 for layer in ("M2", "M3", "M4"):
-    grown = reach + tech.findLayer(layer).getSpacing()
-    fence = eco_lib.fence(block, eco_lib.pin_windows(block, retried, grown), tile)
+    spacing = tech.findLayer(layer).getSpacing()
+    windows_all = eco_lib.split_windows([box for _, box in pins], reach + spacing, spacing)
+    open_windows = [window for (name, _), window in zip(pins, windows_all) if name in retried_names]
+    fence = eco_lib.fence(block, open_windows, tile)
     boxes += eco_lib.obstruct(block, [(layer, *rect) for rect in fence])
 print(f"eco: round {round_number}: {len(retried)} trunks routed again: {' '.join(sorted(retried_names))}", flush=True)
 

@@ -36,16 +36,16 @@ print(f"eco: {len(others)} other nets held out, {len(boxes)} of their shapes on 
 
 # Fence M2 to M4 but for a window around each trunk pin, so that a trunk leaves M5 and M6
 # only for a pin's own via stack, within the reach that the layout rules allow.
-# The fence is cut into tiles of seven gcells, a router worker's box, since the router's checks
-# slow down badly on obstructions that span many workers.
+# A wire may reach the window's edge, since the router keeps a layer's spacing from the fence, and
+# each window is cut back where it meets another pin's, so that no wire below M5 joins two pins.
+# The fence is cut into tiles of seven gcells, a router worker's box, to keep each obstruction local.
 reach = round(reach_um * block.getDbUnitsPerMicron())
 tech = block.getTech()
-fence_layers = ("M2", "M3", "M4")
 tile = 7 * block.getGCellTileSize()
-for layer in fence_layers:
-    # a wire may reach the window's edge, since the router keeps a layer's spacing from the fence
-    grown = reach + tech.findLayer(layer).getSpacing()
-    windows = eco_lib.pin_windows(block, trunk_nets, grown)
+pins = eco_lib.trunk_pins(trunk_nets)
+for layer in ("M2", "M3", "M4"):
+    spacing = tech.findLayer(layer).getSpacing()
+    windows = eco_lib.split_windows([box for _, box in pins], reach + spacing, spacing)
     fence = eco_lib.fence(block, windows, tile)
     boxes += eco_lib.obstruct(block, [(layer, *rect) for rect in fence])
     print(f"eco: {len(windows)} pin windows on {layer}, {len(fence)} fence obstructions", flush=True)
@@ -54,8 +54,8 @@ for layer in fence_layers:
 for net in trunk_nets:
     if net.getWire() is not None:
         eco_lib.odb.dbWire.destroy(net.getWire())
-# Take the pin access points from the database: with other nets held out as special nets, the router's
-# own pin access leaves pins without access points, and its database update then crashes
+# Take the pin access points from the database, since with other nets held out as special nets the
+# router crashed in its database update of the access points that it computed itself
 design.evalTclString(f"set_routing_layers -signal M2-{high} -clock {low}-{high}")
 if not os.environ.get("ETU_ECO_DRY"):
     design.evalTclString(f"detailed_route -output_drc {build}/reports/7_1_trunks_drc.rpt -droute_end_iter 15 -drc_report_iter_step 5 -no_pin_access -verbose 1")

@@ -304,9 +304,9 @@ Its stages save a database each and are keyed by the content of their inputs, as
    * - Stage
      - What it does
    * - ``7_1_trunks`` (``eco/trunk_route.py``)
-     - Destroys the 181 trunks' wires and routes them again from their guides, on M2 to M6, while every other net is held: marked special for the session, its wire detached, and its shapes on V4 to V6, M5 and M6 taken as obstructions. A fence of obstructions covers M2 to M4 but a window around each trunk pin, the pin grown by the 0.32 um reach and the layer's spacing, so a trunk leaves M5 and M6 only within reach of a pin.
+     - Destroys the 181 trunks' wires and routes them again from their guides, on M2 to M6, while every other net is held: marked special for the session, its wire detached, and its shapes on V4 to V6, M5 and M6 taken as obstructions. A fence of obstructions covers M2 to M4 but a window around each trunk pin, the pin grown by the 0.32 um reach and the layer's spacing and cut back at the middle between two pins where windows meet, so a trunk leaves M5 and M6 only within reach of one of its own pins.
    * - ``7_2_trunks`` (``eco/trunk_repair.sh``, ``eco/trunk_repair.py``)
-     - The fence opens the windows of every trunk at once, so a trunk can still drop into the window of another trunk's pin. Each round, in a session of its own, finds the trunks with markers or with wire beyond the reach of their own pins, as the layout check counts it, and routes again those whose guides, grown by a gcell, stay clear of each other's pin windows, with only their own windows open. It stops when no trunk is left, or after eight rounds.
+     - Each round, in a session of its own, finds the trunks with markers or with wire beyond the reach of their own pins, as the layout check counts it, and routes them again with only their own windows open below M5. It stops when no trunk is left, or after eight rounds.
    * - ``7_3_route`` (``eco/neighbour_route.sh``, ``eco/neighbour_route.py``)
      - Unroutes every other net that a trunk shape overlaps or comes within its layer's spacing of, holds the trunks as obstructions and special nets, and routes on M2 to M7 as the flow does. A stop on a pin without access point (DRT-1231) is handled as in the flow's routed ECOs.
    * - ``6_final`` (``eco/final.tcl``)

@@ -48,10 +48,11 @@ def marked(report):
         return set()
     with open(report) as handle:
         names = set(re.findall(r"net:(\S+)", handle.read()))
-    unknown = names - trunks
+    supplies = {net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+    unknown = names - trunks - supplies
     if unknown:
-        raise SystemExit(f"eco: markers on nets that are not trunks: {sorted(unknown)[:5]}")
-    return names
+        raise SystemExit(f"eco: markers on nets that are neither trunks nor supplies: {sorted(unknown)[:5]}")
+    return names & trunks
 
 
 # Each round is a session of its own, since a second route in one session reuses the router's view of the

@@ -85,3 +85,7 @@ So even unloaded, global placement alone takes nearly two thirds of CI, and the 
 Rehearsal ci-2c637af ran the same way at commit 2c637af, the commit of release 1.0's build, beside the four-thread release run ``signoff run --release`` and the own checks of ``make signoff``, and passed in 29:46 (exit 0).
 Its parts, from its stage databases' times: synthesis and its database 5:54, floorplan 0:30, global placement 18:23, scan stitching and detailed placement 1:32, and the floorplan checks with ``signoff --early`` 3:27 side by side, with the function checks beside the flow.
 It is a loaded figure; the unloaded one stays that of ci-e9019dd.
+
+Rehearsal ci-0720092 ran the same way at commit 0720092, which adds ``signoff validate signoff/etu_eco.toml`` to the function checks, beside a fourteen-thread trunk route of the clock-layer ECO, and passed in 27:59 (exit 0).
+The function checks, the floorplan and scan check (15 of 15 in each mode) and ``signoff --early`` (4 passed) passed, and the ECO's configuration validated.
+It is a loaded figure; the unloaded one stays that of ci-e9019dd.

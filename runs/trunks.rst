@@ -332,3 +332,49 @@ The markers went from 248 after the first pass to 8 after the sixth, and stayed 
 
 The layout check on this database found the trunks at 48.4, 163.0 and 188.0 um on M2, M3 and M4, against 4,498.6 um on M5 and 4,363.4 um on M6, with none on M7, and failed with 205 problems and 50.0 um of wire beyond the reach of the net's own pins.
 A reading of the shapes found 198 of them past the reach of their own net's pins, the longest up to 8 um of M4 inside the windows of other trunks' pins, and with the 8 markers 80 trunks to route again.
+
+Further trunk rounds
+--------------------
+
+The first version of ``7_2_trunks`` ran its rounds in one session.
+Its third round reported 35 failing trunks and its sixth none, but the layout check on its database found 60 trunks without a routed wire, because the second and later routes had destroyed the wires of trunks routed in the first (see the behaviours above).
+That database was not used, and the neighbour route that had started on it was stopped.
+
+The second version ran a session a round and retried only trunks whose guides kept away from each other's windows.
+Its first round retried 40 of the 80 trunks and left 54 failing, and it was stopped for the third version, which cuts the windows apart so that all failing trunks can go in one round.
+
+Run trunkrepair-0720092 is that third version, ``ETU_BUILD=build/eco NUM_CORES=14 ETU_ECO_ROUNDS=2 eco/trunk_repair.sh`` by hand at commit 0720092 on the database of the first trunk route of eco-trunks-82b34d1.
+Its first round routed the 80 trunks again in 25 minutes, beside a CI rehearsal, and the markers went from 147 after the first pass to 20 after the eighth.
+Ten of them lie on M5 against the VDD and VSS straps and ten against the fence, nine on M4 and one on M2.
+The layout check on that round's database::
+
+    clock tclk: trunk wire in um: M2 23.1, M3 136.4, M4 173.7, M5 4498.6, M6 4387.2
+    FAIL clock_layers: 44 problems 181 trunk and 1443 leaf nets, 3.4 um of trunk wire off M5 and M6
+
+The second round stopped at once, because the script then took a marker on a supply net as a fault of the ECO::
+
+    SystemExit: eco: markers on nets that are not trunks: ['VDD', 'VSS']
+
+The script now takes markers between a trunk and a supply as the trunk's.
+The remaining markers are the next work: a trunk's M5 via that lands between a strap pair, and windows too small for a stack once they are cut back.
+The neighbour route, the ECO's final database and everything after it have not been run.
+
+.. list-table:: Trunk wire off M5 and M6 beyond the reach of the net's own pins
+   :header-rows: 1
+
+   * - Database
+     - Wire (um)
+     - Problems
+     - Router markers
+   * - release 1.0 (signoff-2c637af)
+     - 327.1
+     - not kept
+     - 0
+   * - first trunk route (eco-trunks-82b34d1)
+     - 50.0
+     - 205
+     - 8
+   * - first further round (trunkrepair-0720092)
+     - 3.4
+     - 44
+     - 20

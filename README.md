@@ -74,7 +74,7 @@ Closed:
 Open:
 
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow.
-* Release 1.1: the clock-layer ECO (`eco/`) has run its first trunk route and part of its further trunk rounds in steps (run eco-trunks-82b34d1, `runs/trunks.rst`). The neighbour route, the ECO's final database and GDS, its timing and hand-off views, `signoff run signoff/etu_eco.toml`, the own checks on its block, one `make signoff` from an empty build folder, the release run and the hand-off trial on its views have not been run.
+* Release 1.1: the clock-layer ECO (`eco/`) has run its first trunk route (run eco-trunks-82b34d1, 50.0 um of trunk wire past the reach, 8 router markers) and one further round of trunks (run trunkrepair-0720092, 3.4 um and 20 markers, on M5 against the straps and on M4 against the fence), both in steps and recorded in `runs/trunks.rst`. The remaining markers, the neighbour route, the ECO's final database and GDS, its timing and hand-off views, `signoff run signoff/etu_eco.toml`, the own checks on its block, one `make signoff` from an empty build folder, the release run and the hand-off trial on its views have not been run.
 * Release 1.0 is made from the block of signoff-2c637af with the clock-layer miss listed: `make signoff` exits with an error on that own check, and `signoff run signoff/etu.toml --release` (run release-2c637af) gives SIGNOFF PASS with 28 checks passed, because the pending row names an own check that `signoff` does not make (`runs/release-1.0.rst`).
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of commit 2c637af, ci-2c637af, passed in 29:46 beside the four-thread release run): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 
@@ -100,6 +100,6 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 `bash .ci/run` runs `make ci`, which runs, side by side where they don't depend on each other, `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
 `make signoff` builds release 1.0's block to GDS, then the clock-layer ECO (`make eco-gds`), writes the hand-off views from the ECO's block, runs the whole `signoff run signoff/etu_eco.toml`, then `make check-layout`, `make scan-sim` and `make xsim` on the ECO's block, and fails if any part fails; `make signoff-1.0` runs `signoff run signoff/etu.toml` on release 1.0's block.
-The ECO's stages took 29 minutes for the first trunk route with fourteen threads (run eco-trunks-82b34d1, 25 GB), and each further round of trunks about 15 minutes; the rest of the ECO has not been timed.
+The ECO's first trunk route took 29 minutes with fourteen threads (run eco-trunks-82b34d1, 25 GB) and a further round of trunks 25 minutes beside a CI rehearsal (run trunkrepair-0720092); the rest of the ECO has not been timed.
 From an empty build folder it took 3 hours 28 minutes to the hand-off views with `NUM_CORES=12` (run signoff-2c637af), 67 minutes of it in the detailed route and 43 and 38 in the two routed ECOs' routes, then 40 minutes for the sign-off run and 12 for the own checks, 4 hours 20 minutes in all; with the Makefile's eight threads the stage times of runs route-9c9a570 and eco-c1f6d8e add up to about five and a half hours. The detailed route needs about 33 GB, so run one at a time.
 Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

@@ -356,7 +356,8 @@ The second round stopped at once, because the script then took a marker on a sup
     SystemExit: eco: markers on nets that are not trunks: ['VDD', 'VSS']
 
 The script now takes markers between a trunk and a supply as the trunk's.
-The remaining markers are the next work: a trunk's M5 via that lands between a strap pair, and windows too small for a stack once they are cut back.
+Its second round, run alone (``ETU_ECO_ROUND=2``) with that change at commit 9f3283d, routed the 17 trunks with markers or wire past the reach again and left 22 markers at the same kinds of spot, ten on M5 against the straps and twelve against the fence, while a reading of its shapes put 5 trunks past the reach of their own pins; the layout check was not run on it.
+So routing again does not clear these markers, and they are the next work: a trunk's M5 via that lands beside a strap pair, and windows too small for a stack once they are cut back.
 The neighbour route, the ECO's final database and everything after it have not been run.
 
 .. list-table:: Trunk wire off M5 and M6 beyond the reach of the net's own pins

@@ -447,6 +447,7 @@ Clock nets above the leaf level route on M5 and M6.
 Such a trunk is any net from a clock port or a tree cell that reaches only tree cells, the dummy loads of the tree included.
 Its only wire below M5 is the via stack at each of its pins (M4 at a clock port, M1 at a cell).
 The stack's reach beyond the pin is set by the clock cells' pins and the kit's rules, as the table shows, and comes to 0.32 um.
+The worst place for a pin is under the middle of an M5 strap pair, from where the stack climbs on the nearer side of the pair.
 
 .. list-table:: Reach of a pin-access via stack from a clock cell
    :header-rows: 1
@@ -454,23 +455,31 @@ The stack's reach beyond the pin is set by the clock cells' pins and the kit's r
    * - Step
      - Rule
      - Offset from the pin
-   * - V1 on the M1 pin, M2 to a free M3 track
-     - M3 pitch 0.036 um, one track passed for a neighbour's access
-     - 0.054 um
-   * - M3 to an M4 track
-     - M4 pitch 0.048 um, along the pin's own height
-     - none across the pin
-   * - M4 to the first M5 track clear of a strap pair
-     - pair of 0.12 um straps 0.072 um apart, M5 spacing 0.024 um and width 0.024 um, rounded up to the 0.048 um grid
-     - 0.240 um
+   * - M5 tracks clear of a strap pair
+     - straps 0.12 um wide and 0.072 um apart; an M5 wire 0.024 um wide keeps 0.072 um from a strap, since the M5 spacing table asks 0.072 um beside a shape wider than 0.025 um
+     - track centres 0.084 um or more outside the pair, 0.480 um apart across it
+   * - the pair on the M5 grid
+     - the pair pitch of 5.4 um is 112.5 M5 pitches of 0.048 um, so every second pair lies half a pitch off the grid
+     - nearest clear tracks up to 0.528 um apart
+   * - pin under the middle of the pair
+     - narrowest clock input 0.06 um
+     - (0.528 - 0.06) / 2 = 0.234 um to the nearer clear track
+   * - V1 on the M1 pin, M2 to a free M3 track, M3 to an M4 track
+     - M3 pitch 0.036 um, M4 pitch 0.048 um along the pin's own height; the jog runs toward the M5 track
+     - within the offset above
    * - end of the M4 landing
-     - via enclosure of 0.023 um on M4
+     - the V4 landing on M4 reaches 0.023 um past the track's centre
      - 0.023 um
+   * - one more M5 track
+     - the nearer clear track may hold another net's via
+     - 0.048 um
    * - total
      -
-     - 0.317 um, taken as 0.32 um
+     - 0.305 um, taken as 0.32 um
 
-The clock buffers' input pins are 0.08 um wide and 0.216 um tall, and their outputs span the cell, so the reach is counted from the pin's bounding box.
+A pin clear of the straps needs less: an M3 track past one neighbour's access (0.054 um), the next M5 track (up to 0.048 um) and the landing (0.023 um), 0.125 um in all.
+An earlier version of this table took 0.024 um, the spacing between narrow wires, as the M5 spacing to a strap, and added the M3 jog to the M4 run; its total of 0.317 um gave the same reach.
+The clock cells' input pins are 0.06 um (BUFx12 and the inverters) or 0.08 um (BUFx8) wide and 0.216 um tall, and the outputs and the CKINVDC inputs span the cell, so the reach is counted from the pin's bounding box.
 A pin under an M6 strap pair climbs on M5, which is a clock layer.
 
 Sizes and margins

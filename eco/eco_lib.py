@@ -1,7 +1,6 @@
 # Shared steps of the clock-layer ECO
 
 import hashlib
-import json
 import os
 
 import odb
@@ -163,16 +162,6 @@ def release(block, boxes):
     return len(doomed)
 
 
-def save_json(path, data):
-    with open(path, "w") as handle:
-        json.dump(data, handle)
-
-
-def load_json(path):
-    with open(path) as handle:
-        return json.load(handle)
-
-
 def pin_windows(block, nets, reach):
     """Each pin of the nets, grown by reach and kept inside the die."""
     die = block.getDieArea()
@@ -244,42 +233,96 @@ def fence(block, windows, tile):
     return rects
 
 
-def split_windows(pins, reach, gap):
-    """Each pin grown by reach, cut back where it meets another pin's window: at the middle between the two
-    pins, less half the gap on each side, along the axis in which the pins lie farther apart.
-    No wire can then join two windows below M5, and every window lies within reach of its own pin."""
-    windows = [[x0 - reach, y0 - reach, x1 + reach, y1 + reach] for x0, y0, x1, y1 in pins]
-    cell = 4 * reach
+def split_windows(pins, reach, wide_gap, gap, wide_width, strip=2):
+    """Pin windows for the fence: each pin grown by reach and wide_gap, the spacing that the router keeps from a
+    wide shape such as the fence, so that a wire can run to the full reach and no farther.
+    Where two windows overlap, or leave between them a fence narrower than wide_width, from which the router
+    keeps only gap, they are cut back across the axis in which the two pins lie farther apart, so that no wire
+    below M5 joins two windows and every wire stays within reach of its own pin:
+    - reach lines (pin + reach + gap) that leave a narrow gap between them: that gap is the fence;
+    - reach lines that overlap: a fence strip of the given width, narrower than a wire, gap past the short pin's
+      reach where one pin is at least twice as long as the other on that axis and keeps half its length for its
+      own stack (a cell's output beside its input), else midway between the pins;
+    - reach lines too far apart for a narrow fence but too near for a wide one: a fence of wide_width, next to
+      the long pin's reach as above, else midway, where the short pin, or both, lose a little reach."""
+    grow = reach + wide_gap
+    windows = [[x0 - grow, y0 - grow, x1 + grow, y1 + grow] for x0, y0, x1, y1 in pins]
+    near_limit = grow + wide_width
+    cell = 4 * near_limit
     grid = {}
     for index, (x0, y0, x1, y1) in enumerate(pins):
-        for gx in range((x0 - reach) // cell, (x1 + reach) // cell + 1):
-            for gy in range((y0 - reach) // cell, (y1 + reach) // cell + 1):
+        for gx in range((x0 - near_limit) // cell, (x1 + near_limit) // cell + 1):
+            for gy in range((y0 - near_limit) // cell, (y1 + near_limit) // cell + 1):
                 grid.setdefault((gx, gy), []).append(index)
+
+    def cut(low_start, low_end, high_start, high_end):
+        """The window edges of a pin spanning low_start..low_end and one further on spanning high_start..high_end,
+        and whether an edge may lie inside a long pin's span."""
+        low_line = low_end + reach + gap
+        high_line = high_start - reach - gap
+        if (high_start - grow) - (low_end + grow) >= wide_width:
+            return low_end + grow, high_start - grow, False
+        if 0 < high_line - low_line < wide_width:
+            return low_line, high_line, False
+        low_length = low_end - low_start
+        high_length = high_end - high_start
+        high_long = high_length >= 2 * low_length
+        low_long = low_length >= 2 * high_length
+        if high_line <= low_line:
+            if high_long and low_line + strip + gap <= high_end - high_length // 2:
+                return low_line, low_line + strip, True
+            if low_long and high_line - strip - gap >= low_start + low_length // 2:
+                return high_line - strip, high_line, True
+            middle = (low_end + high_start) // 2 - strip // 2
+            return middle, middle + strip, False
+        # reach lines wide_width or more apart: a wide fence, from which wires keep wide_gap
+        if high_long and low_line + (wide_gap - gap) + wide_width + wide_gap <= high_end - high_length // 2:
+            edge = low_line + (wide_gap - gap)
+            return edge, edge + wide_width, True
+        if low_long and high_line - (wide_gap - gap) - wide_width - wide_gap >= low_start + low_length // 2:
+            edge = high_line - (wide_gap - gap)
+            return edge - wide_width, edge, True
+        middle = (low_end + high_start) // 2 - wide_width // 2
+        return middle, middle + wide_width, False
+
     for index, (ax0, ay0, ax1, ay1) in enumerate(pins):
         near = set()
-        for gx in range((ax0 - 3 * reach) // cell, (ax1 + 3 * reach) // cell + 1):
-            for gy in range((ay0 - 3 * reach) // cell, (ay1 + 3 * reach) // cell + 1):
+        for gx in range((ax0 - 3 * near_limit) // cell, (ax1 + 3 * near_limit) // cell + 1):
+            for gy in range((ay0 - 3 * near_limit) // cell, (ay1 + 3 * near_limit) // cell + 1):
                 near.update(grid.get((gx, gy), ()))
-        window = windows[index]
         for other in near:
             if other == index:
                 continue
             bx0, by0, bx1, by1 = pins[other]
-            grown = (bx0 - reach, by0 - reach, bx1 + reach, by1 + reach)
-            if not (window[0] < grown[2] and window[2] > grown[0] and window[1] < grown[3] and window[3] > grown[1]):
+            # windows that overlap, or lie closer than wide_width, on both axes
+            if not (ax0 - near_limit < bx1 + grow and ax1 + near_limit > bx0 - grow
+                    and ay0 - near_limit < by1 + grow and ay1 + near_limit > by0 - grow):
                 continue
-            half = (gap + 1) // 2
+            window = windows[index]
+            # A strip inside a long pin's span leaves that pin's window short of its near end; a midway cut
+            # never cuts into a pin
             if max(bx0 - ax1, ax0 - bx1) >= max(by0 - ay1, ay0 - by1):
                 if bx0 + bx1 > ax0 + ax1:
-                    window[2] = max(ax1, min(window[2], (ax1 + bx0) // 2 - half))
+                    edge, _, inside = cut(ax0, ax1, bx0, bx1)
+                    window[2] = min(window[2], edge if inside else max(ax1, edge))
                 else:
-                    window[0] = min(ax0, max(window[0], (bx1 + ax0) // 2 + half))
+                    _, edge, inside = cut(bx0, bx1, ax0, ax1)
+                    window[0] = max(window[0], edge if inside else min(ax0, edge))
             else:
                 if by0 + by1 > ay0 + ay1:
-                    window[3] = max(ay1, min(window[3], (ay1 + by0) // 2 - half))
+                    edge, _, inside = cut(ay0, ay1, by0, by1)
+                    window[3] = min(window[3], edge if inside else max(ay1, edge))
                 else:
-                    window[1] = min(ay0, max(window[1], (by1 + ay0) // 2 + half))
+                    _, edge, inside = cut(by0, by1, ay0, ay1)
+                    window[1] = max(window[1], edge if inside else min(ay0, edge))
     return [tuple(window) for window in windows]
+
+
+def fence_gaps(tech, layer):
+    """The spacing that the router keeps on a layer from a narrow shape and from a wide one, such as the fence,
+    and the narrowest wide shape: one wider than the layer's width, by its spacing table."""
+    tech_layer = tech.findLayer(layer)
+    return tech_layer.getSpacing(), tech_layer.getSpacing(1000 * tech_layer.getWidth()), tech_layer.getWidth() + 1
 
 
 def trunk_pins(nets):

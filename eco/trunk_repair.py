@@ -98,8 +98,8 @@ boxes = eco_lib.obstruct(block, held)
 stash = eco_lib.hold_out(held_nets)
 pins = eco_lib.trunk_pins(trunk_nets)
 for layer in ("M2", "M3", "M4"):
-    spacing = tech.findLayer(layer).getSpacing()
-    windows_all = eco_lib.split_windows([box for _, box in pins], reach + spacing, spacing)
+    narrow, wide, wide_width = eco_lib.fence_gaps(tech, layer)
+    windows_all = eco_lib.split_windows([box for _, box in pins], reach, wide, narrow, wide_width)
     open_windows = [window for (name, _), window in zip(pins, windows_all) if name in retried_names]
     fence = eco_lib.fence(block, open_windows, tile)
     boxes += eco_lib.obstruct(block, [(layer, *rect) for rect in fence])

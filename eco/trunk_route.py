@@ -36,16 +36,17 @@ print(f"eco: {len(others)} other nets held out, {len(boxes)} of their shapes on 
 
 # Fence M2 to M4 but for a window around each trunk pin, so that a trunk leaves M5 and M6
 # only for a pin's own via stack, within the reach that the layout rules allow.
-# A wire may reach the window's edge, since the router keeps a layer's spacing from the fence, and
-# each window is cut back where it meets another pin's, so that no wire below M5 joins two pins.
+# A window reaches past the reach by the spacing that the router keeps from the fence, a wide shape
+# (72 nm on M4 by its spacing table), and each window is cut back where it meets another pin's by a
+# fence strip narrower than a wire, so that no wire below M5 joins two pins.
 # The fence is cut into tiles of seven gcells, a router worker's box, to keep each obstruction local.
 reach = round(reach_um * block.getDbUnitsPerMicron())
 tech = block.getTech()
 tile = 7 * block.getGCellTileSize()
 pins = eco_lib.trunk_pins(trunk_nets)
 for layer in ("M2", "M3", "M4"):
-    spacing = tech.findLayer(layer).getSpacing()
-    windows = eco_lib.split_windows([box for _, box in pins], reach + spacing, spacing)
+    narrow, wide, wide_width = eco_lib.fence_gaps(tech, layer)
+    windows = eco_lib.split_windows([box for _, box in pins], reach, wide, narrow, wide_width)
     fence = eco_lib.fence(block, windows, tile)
     boxes += eco_lib.obstruct(block, [(layer, *rect) for rect in fence])
     print(f"eco: {len(windows)} pin windows on {layer}, {len(fence)} fence obstructions", flush=True)

@@ -304,7 +304,7 @@ Its stages save a database each and are keyed by the content of their inputs, as
    * - Stage
      - What it does
    * - ``7_1_trunks`` (``eco/trunk_route.py``)
-     - Destroys the 181 trunks' wires and routes them again from their guides, on M2 to M6, while every other net is held: marked special for the session, its wire detached, and its shapes on V4 to V6, M5 and M6 taken as obstructions. A fence of obstructions covers M2 to M4 but a window around each trunk pin, the pin grown by the 0.32 um reach and the layer's spacing and cut back at the middle between two pins where windows meet, so a trunk leaves M5 and M6 only within reach of one of its own pins.
+     - Destroys the 181 trunks' wires and routes them again from their guides, on M2 to M6, while every other net is held: marked special for the session, its wire detached, and its shapes on V4 to V6, M5 and M6 taken as obstructions. A fence of obstructions covers M2 to M4 but a window around each trunk pin, the pin grown by the 0.32 um reach and the spacing that the router keeps from the fence, and cut apart where two windows meet (see "Windows sized by the spacing table" below), so a trunk leaves M5 and M6 only within reach of one of its own pins.
    * - ``7_2_trunks`` (``eco/trunk_repair.sh``, ``eco/trunk_repair.py``)
      - Each round, in a session of its own, finds the trunks with markers or with wire beyond the reach of their own pins, as the layout check counts it, and routes them again with only their own windows open below M5. It stops when no trunk is left, or after eight rounds.
    * - ``7_3_route`` (``eco/neighbour_route.sh``, ``eco/neighbour_route.py``)
@@ -379,3 +379,35 @@ The neighbour route, the ECO's final database and everything after it have not b
      - 3.4
      - 44
      - 20
+
+Windows sized by the spacing table
+----------------------------------
+
+A reading of the 22 markers of the second round, pin by pin, found three causes, all in the windows:
+
+* The fence is a wide shape, and the M4 spacing table asks 72 nm between a wire and a shape wider than 25 nm, against 24 nm between narrow wires.
+  The windows were the pin grown by the reach and 24 nm, so a stack stopped 48 nm short of the reach, and the M4 landings that needed the full reach (at 23.893 um for the pin of ``clknet_5_4_0_tclk`` at 24.210 um, 0.317 um away) drew spacing markers against the fence.
+* A cut at the middle between a buffer's input (0.06 um wide) and its own output pin, 0.12 um away, left the input 0.07 um on that side.
+  Where the input lies under an M5 strap pair, the clear M5 track on the other side was beyond the reach, so the router put the trunk's M5 between the two straps (the ten markers against VDD and VSS).
+* M5 keeps the same 72 nm from a strap, which is 0.12 um wide.
+  The reach's derivation in the design notes had taken 24 nm there; with 72 nm the worst case, a 0.06 um input under the middle of a pair that lies half a track off the M5 grid, is 0.257 um to the nearer clear track's landing, and 0.305 um with one more track for another net's via.
+  The reach therefore stays 0.32 um, and the derivation now shows these rules.
+
+The windows are now grown by the reach and the spacing from a wide shape (72 nm on M4, 18 nm on M2 and M3), and two windows that would overlap, or leave a fence narrower than 25 nm between them, are cut apart so that each wire stays within reach of its own pin:
+a strip of fence 2 nm wide, from which wires keep the narrow spacing, lies 24 nm past the short pin's reach where one pin is at least twice as long as the other (the output beside its input, which keeps at least half its length for its own stack), else midway; reach lines a narrow gap apart take that gap as the fence.
+A check of the windows of all 1,881 trunk pins (a script beside the run, not committed) found no two windows overlapping, no narrow fence closer to a pin than its reach and the narrow spacing, and every window keeping its pin.
+
+A first trunk route with windows so grown, and cut by a strip next to the longer pin, was stopped in its seventh pass at 17 markers, shorts across the strips where an input had no room for its stack.
+A second, with the strip past the short pin's reach, ran ``7_1_trunks`` in 30:37 at fourteen threads and 25.6 GB, and its markers went from 287 after the first pass to 3 after the fifteenth::
+
+    [INFO DRT-0199]   Number of violations = 3.
+    eco: the wires of every other net are unchanged
+
+    clock tclk: trunk wire in um: M2 16.4, M3 132.3, M4 197.5, M5 4507.2, M6 4366.3
+    FAIL clock_layers: 50 problems 181 trunk and 1443 leaf nets, 4.2 um of trunk wire off M5 and M6
+
+A reading of its shapes found 47 past the reach on 15 trunks.
+41 of them lay in other pins' windows, up to 8 um from their own net's pins, which is what the further rounds route again.
+The other 6 lay 1 to 48 nm past the reach, which a fence under 25 nm wide between two windows allows, since the router keeps only 24 nm from it; whether those 6 lay at such fences was not read.
+The windows of commit 132cc3f also cut apart every pair of windows that would leave such a fence.
+

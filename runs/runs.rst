@@ -214,6 +214,39 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 8 router markers after the first trunk route
      - 12,171
+   * - eco-132cc3f
+     - 132cc3f (make in the working build folder), fourteen threads
+     - 32
+     - clock-layer ECO: first trunk route with windows sized by the spacing table
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 3 router markers, 2.7 um of trunk wire past the reach
+     - 12,171
+   * - eco-9e26f87
+     - 9e26f87 (make eco-gds in the working build folder), fourteen threads
+     - 32
+     - clock-layer ECO to GDS: trunk rounds, neighbour route with the trunks as obstructions
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers, 0.0 um of trunk wire past the reach
+     - 12,171
+   * - signoff-eco-9e26f87
+     - 9e26f87 (make signoff in the working build folder), fourteen threads
+     - 32
+     - sign-off of the ECO's block: SIGNOFF FAIL on routing, drc and record
+     - 86,931 placed
+     - +3.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 36 routing violations between trunks and neighbours, 2 DRC markers
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.

@@ -411,3 +411,112 @@ A reading of its shapes found 47 past the reach on 15 trunks.
 The other 6 lay 1 to 48 nm past the reach, which a fence under 25 nm wide between two windows allows, since the router keeps only 24 nm from it; whether those 6 lay at such fences was not read.
 The windows of commit 132cc3f also cut apart every pair of windows that would leave such a fence.
 
+Run eco-9e26f87
+---------------
+
+Run eco-9e26f87 is ``make eco-gds NUM_CORES=14`` in the working build folder at commit 9e26f87.
+Its ``7_1_trunks`` is the database that ``make`` built at 132cc3f, whose inputs 9e26f87 leaves unchanged (the stage key matched): 87,873 nets held, 9,646 to 9,721 fence obstructions a layer around 1,881 windows, 289 markers after the first pass and 3 after the fifteenth, 32 minutes at fourteen threads.
+The three markers are two M4 landings of ``clknet_0_tclk`` and ``clknet_7_36__leaf_tclk`` 27 and 33 nm from the fence, and a short of ``clknet_7_78__leaf_tclk`` across a strip between two of its own pins.
+The layout check on that database::
+
+    clock tclk: trunk wire in um: M2 14.9, M3 131.5, M4 198.2, M5 4508.1, M6 4367.0
+    FAIL clock_layers: 48 problems 181 trunk and 1443 leaf nets, 2.7 um of trunk wire off M5 and M6
+
+The trunk rounds then ran in sessions of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Trunks routed again
+     - Markers after the round
+     - Time
+   * - 1
+     - 13, with markers or with wire past the reach
+     - 0
+     - 5 minutes
+   * - 2
+     - 2 (``clknet_7_107__leaf_tclk``, ``clknet_7_56__leaf_tclk``), each with an M4 landing 3 nm past the reach, windows 24 nm inside the reach
+     - 0
+     - 2 minutes
+   * - 3
+     - none left; saves ``7_2_trunks.odb``
+     -
+     - 1 minute
+
+In an earlier attempt at 132cc3f, without the smaller windows, rounds 2 to 4 routed the same two trunks again and left the same 3 nm each time, and the last round's ``SystemExit(0)`` made the stage fail; both are mended in 9e26f87.
+The layout check on ``7_2_trunks.odb``::
+
+    clock tclk: trunk wire in um: M2 14.1, M3 130.2, M4 196.6, M5 4508.8, M6 4365.5
+    PASS clock_layers 181 trunk and 1443 leaf nets, 0.0 um of trunk wire off M5 and M6
+
+So every trunk shape off M5 and M6 now lies within 0.32 um of one of its own pins, against 327.1 um beyond it on release 1.0's block.
+The trunks' M2 to M4 wire, 341 um in all, is the via stacks and their jogs at the 1,881 pins.
+The neighbour route ``7_3_route`` unrouted the 633 other nets whose shapes overlap a new trunk shape or come within its layer's spacing (by layer of the first such shape: M2 275, M3 248, M4 133, M5 26, M6 4, and vias), held the 181 trunks with 41,751 obstructions, and routed in one attempt, without DRT-1231, in 28 minutes at 37.1 GB::
+
+    [INFO DRT-0199]   Number of violations = 4688.
+    ...  247, 153, 40, 20, 20
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: the trunk wires are unchanged
+    eco: saved build/eco/7_3_route.odb
+
+``6_final`` found the placement legal, and the GDS streamed with the same warnings as release 1.0's.
+The whole of ``make eco-gds`` took 36:44 from ``7_2_trunks`` on.
+``runs/etu-trunks-eco.png`` shows the ECO's trunks and ``runs/etu-trunks-1.0.png`` release 1.0's, both made by ``eco/trunk_picture.py`` from the ``6_final.odb`` of each: M5 blue, M6 red, every trunk shape on another metal as a black dot (the via stacks at the pins), macros grey.
+
+First sign-off of the ECO's block
+---------------------------------
+
+Run signoff-eco-9e26f87 is ``make signoff NUM_CORES=14`` in the same build folder right after eco-9e26f87: the ECO's hand-off views, ``signoff run signoff/etu_eco.toml`` and the own checks on ``build/eco/6_final.odb``.
+Its verdict::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (83.29, 21.64) in etu, (83.29, 21.65) in etu
+    FAIL  routing      5 of 13 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for etu_eco: run once with --record, and commit it
+    SIGNOFF FAIL etu_eco (not signed off): 27 passed; failed: routing, drc, record
+
+The routing check found 36 violations, each between a trunk and a neighbour: corner spacing on M4 (7), end-of-line keep-out on M2 (3), M4 (12) and M5 (6), end-of-line spacing on M4 (4) and M5 (1), and spacing on M4 (2) and M5 (1); the two DRC markers lie at the M5 ones, between ``clknet_7_34__leaf_tclk`` and ``net19053``.
+The neighbour route had ended with no marker, because it held the trunks as obstructions, and the router reads an obstruction without the end-of-line and corner rules.
+``7_3_route`` therefore now holds the trunks as the supply grid is held (``eco/special.py``): special nets whose shapes are special wires, from which the router keeps every rule of the layer; their own wires are detached for the route and given back after it, and the stage still compares the trunks' shapes before and after.
+
+Everything else passed on this block, the ``[frozen]`` table included (netlist, placement, base layers, pins and outline: 0 changes against release 1.0's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (signoff-2c637af)
+     - ECO, signoff-eco-9e26f87
+   * - setup at SS
+     - +3.7 ps
+     - +3.2 ps, the same path (``phase[0]`` to ``crc_acc[23]``)
+   * - hold at SS, TT, FF
+     - +25.8, +14.0, +8.0 ps
+     - +25.6, +14.7, +6.9 ps
+   * - worst slew
+     - 296.4 ps
+     - 295.8 ps
+   * - IR drop VDD, VSS
+     - 1.44%, 1.16%
+     - 1.44%, 1.16%
+   * - power at TT
+     - 151.0 mW
+     - 151.0 mW
+   * - ``tclk`` skew at SS, TT, FF (own check)
+     - 60.2, 47.7, 40.8 ps
+     - 60.3, 47.8, 40.8 ps
+   * - trunk wire off M5 and M6 past the reach (own check)
+     - 327.1 um
+     - 0.0 um (``PASS clock_layers``)
+
+The other own layout checks passed as on release 1.0 (utilization 55.92%, SLVT 11.3%, padding, 748 reserved M7 tracks with no shape).
+
+Neighbour route with the trunks as special wires
+------------------------------------------------
+
+The first start of this route (``make eco-gds NUM_CORES=14``) was killed by the kernel six minutes in, at 32.7 GB, because the sign-off run's ``make scan-sim``, whose prerequisites include the ECO's database, had found the changed stage key and started the same route beside it.
+That second route went on alone at fourteen threads from the same inputs.
+It held the 181 trunks as special nets with 19,647 special shapes and unrouted the same 633 neighbours; its first pass left 4,566 markers in 27 minutes and its second 258 in 15 more, against 4,688 and 247 in the route with obstructions, so it runs at about half that route's speed.
+

@@ -519,4 +519,10 @@ Neighbour route with the trunks as special wires
 The first start of this route (``make eco-gds NUM_CORES=14``) was killed by the kernel six minutes in, at 32.7 GB, because the sign-off run's ``make scan-sim``, whose prerequisites include the ECO's database, had found the changed stage key and started the same route beside it.
 That second route went on alone at fourteen threads from the same inputs.
 It held the 181 trunks as special nets with 19,647 special shapes and unrouted the same 633 neighbours; its first pass left 4,566 markers in 27 minutes and its second 258 in 15 more, against 4,688 and 247 in the route with obstructions, so it runs at about half that route's speed.
+Its third pass stopped on a pin without access point::
+
+    [ERROR DRT-1231] Pin u_merge.band_data\[1\]\[165\]$_DFFE_PP_/SI does not have access point
+
+so ``eco/neighbour_route.sh`` listed the pin and started a second attempt with its net (``net18996``) unrouted as well, which was in its second pass when this record was written.
+Neither attempt has saved a database, so the block that signoff-eco-9e26f87 judged is still the ECO's only complete block.
 

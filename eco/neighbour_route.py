@@ -6,7 +6,6 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_lib  # noqa: E402
-import special  # noqa: E402
 
 build = os.environ["ETU_BUILD"]
 stage = os.environ["ETU_ECO_STAGE"]
@@ -22,8 +21,10 @@ others = [net for net in nets if net.getName() not in trunks]
 # Index the trunk shapes, each grown by its layer's minimum spacing
 cell = 2000
 grid = collections.defaultdict(list)
+trunk_shapes = []
 for net in trunk_nets:
     for shape in eco_lib.net_shapes(net):
+        trunk_shapes.append(shape)
         layer, x0, y0, x1, y1 = shape
         space = tech.findLayer(layer).getSpacing()
         grown = (x0 - space, y0 - space, x1 + space, y1 + space)
@@ -73,21 +74,20 @@ if os.path.exists(listed):
             freed.append(net.getName())
         print(f"eco: {pin} on {net.getName()}: wire destroyed, routed again from its guides", flush=True)
 
-# Hold the trunks as special nets with their shapes as special wires, as the supply grid is held, since the
-# router reads obstructions without the end-of-line and corner rules: a route with the trunks as obstructions
-# left 36 such violations between trunks and their neighbours, which signoff's routing check found
+# Hold the trunks: their shapes as obstructions, and the nets out of the route
 digest = eco_lib.wire_digest(trunk_nets)
-held = special.hold_as_special(trunk_nets)
-shapes = sum(len(list(swire.getWires())) for net in trunk_nets for swire in net.getSWires())
-print(f"eco: {len(trunk_nets)} trunk nets held as special nets, {shapes} special shapes", flush=True)
+boxes = eco_lib.obstruct(block, trunk_shapes)
+held = eco_lib.hold_out(trunk_nets)
+print(f"eco: {len(trunk_nets)} trunk nets held, {len(boxes)} of their shapes as obstructions", flush=True)
 
 # Route on M2 to M7 as the flow does, with the pin access points of the database
 design.evalTclString("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
 design.evalTclString(f"detailed_route -output_drc {build}/reports/{stage}_drc.rpt -droute_end_iter 64 -no_pin_access -verbose 1")
 
-# Give the trunks back their wires and check that the route left them alone
-restored = special.give_back_special(block, held)
-print(f"eco: {restored} trunk nets given back their wires", flush=True)
+# Release the trunks and check that the route left their wires alone
+released = eco_lib.release(block, boxes)
+restored = eco_lib.give_back(block, held)
+print(f"eco: {released} obstructions released, {restored} guides restored on {len(trunk_nets)} trunk nets", flush=True)
 if eco_lib.wire_digest(trunk_nets) != digest:
     raise SystemExit("eco: the neighbour route changed the trunk wires")
 print("eco: the trunk wires are unchanged", flush=True)

@@ -247,6 +247,17 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 36 routing violations between trunks and neighbours, 2 DRC markers
      - 12,171
+   * - routing-special-cfb3777
+     - cfb3777 (neighbour route with the trunks as special wires, then signoff --only routing), fourteen threads
+     - 32
+     - clock-layer ECO: trial of the neighbour route, not kept
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router markers, 53 routing violations between trunks and neighbours
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.

@@ -479,7 +479,7 @@ Its verdict::
 
 The routing check found 36 violations, each between a trunk and a neighbour: corner spacing on M4 (7), end-of-line keep-out on M2 (3), M4 (12) and M5 (6), end-of-line spacing on M4 (4) and M5 (1), and spacing on M4 (2) and M5 (1); the two DRC markers lie at the M5 ones, between ``clknet_7_34__leaf_tclk`` and ``net19053``.
 The neighbour route had ended with no marker, because it held the trunks as obstructions, and the router reads an obstruction without the end-of-line and corner rules.
-``7_3_route`` therefore now holds the trunks as the supply grid is held (``eco/special.py``): special nets whose shapes are special wires, from which the router keeps every rule of the layer; their own wires are detached for the route and given back after it, and the stage still compares the trunks' shapes before and after.
+A trial of ``7_3_route`` at commit cfb3777 held the trunks as the supply grid is held instead, special nets whose shapes are special wires, with their own wires detached for the route and given back after it (see "Neighbour route with the trunks as special wires" below).
 
 Everything else passed on this block, the ``[frozen]`` table included (netlist, placement, base layers, pins and outline: 0 changes against release 1.0's database):
 
@@ -523,6 +523,16 @@ Its third pass stopped on a pin without access point::
 
     [ERROR DRT-1231] Pin u_merge.band_data\[1\]\[165\]$_DFFE_PP_/SI does not have access point
 
-so ``eco/neighbour_route.sh`` listed the pin and started a second attempt with its net (``net18996``) unrouted as well, which was in its second pass when this record was written.
-Neither attempt has saved a database, so the block that signoff-eco-9e26f87 judged is still the ECO's only complete block.
+so ``eco/neighbour_route.sh`` listed the pin and started a second attempt with its net (``net18996``) unrouted as well.
+That attempt ended with no marker after sixteen passes (4,566, 258, 158, 13, 2, ... 1, 0) and saved ``7_3_route.odb``; ``6_final`` followed, and on that block the layout check passed with 0.0 um off M5 and M6 and ``make scan-sim`` passed (16 chains, 0 mismatches).
+``signoff run signoff/etu_eco.toml --only routing`` (run routing-special-cfb3777) then found 53 violations, more than before, at the same kinds of spot and in part the same spots (``clknet_7_34__leaf_tclk`` against ``net19053`` on M5 at (83.29, 21.64) again), with corner spacing on M3 (19) new::
 
+    FAIL  routing      5 of 15 items passed, 1027 s
+            fail rules/Corner_Spacing/M3: 19 ...
+            fail rules/Corner_Spacing/M4: 13 ...
+            fail rules/Lef58EolKeepOut/M4: 6 ...
+            fail rules/Lef58EolKeepOut/M5: 6 ...
+
+So the router does not see these rules against special wires either, and a route in which it does not see a violation leaves the neighbour there.
+The neighbour route is therefore back to the trunks as obstructions (9e26f87's script), which ran at twice the speed and left fewer violations, and the special-wire hold is not kept.
+The next attempt must find the violations with every net a normal net, as signoff's check does, and move only the neighbours: for example unroute the neighbours that such a check names and route them again with a keep-out around the trunk shapes that covers the end-of-line and corner distances, or a last plain route of every net, after which the layout check must pass again.

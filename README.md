@@ -15,7 +15,7 @@ It is a metal-only ECO on release 1.0's routed database (`eco/`, `make eco`), wh
 The RTL, the netlist, the placement, the clock tree and the scripts that build release 1.0 are unchanged, so `make gds` still builds release 1.0's block, and `make signoff-1.0` signs it off alone.
 `make signoff` now builds release 1.0's database, then the ECO, writes the hand-off views from the ECO's block, and runs `signoff` on the ECO's configuration (`signoff/etu_eco.toml`, with a `[frozen]` table on release 1.0's database) and the own checks on the ECO's block.
 The ECO's trunk stages now leave no trunk wire off M5 and M6 past the reach (0.0 um against release 1.0's 327.1 um, run eco-9e26f87), and its first sign-off (run signoff-eco-9e26f87, in the working build folder) passed every check but two: `routing` found 36 violations of end-of-line, corner and spacing rules between trunks and their neighbours, and the DRC deck 2 M5 spacing markers at one of them, because the neighbour route had held the trunks as obstructions, which the router reads without those rules.
-The neighbour route now holds the trunks as special wires, as the supply grid is held; that route has not yet been judged by `signoff` (`runs/trunks.rst`).
+A trial that held the trunks as special wires, as the supply grid is held, left 53 such violations (run routing-special-cfb3777), so the router does not see those rules against special wires either, and the neighbour route keeps the obstructions; the neighbours that violate them are still to be moved (`runs/trunks.rst`).
 ![Clock trunks of the ECO's block (run eco-9e26f87), made by eco/trunk_picture.py: M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-eco.png)
 
 `runs/etu-trunks-1.0.png` shows release 1.0's trunks in the same way.
@@ -78,7 +78,7 @@ Closed:
 Open:
 
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow. The clock-layer ECO below meets the rule on its own block, which is not yet signed off.
-* Release 1.1: the clock-layer ECO (`eco/`) routes every trunk within reach of its own pins (run eco-9e26f87: `7_1_trunks` left 3 router markers and 2.7 um past the reach, two short rounds of the trunks that were left left none, `PASS clock_layers` with 0.0 um), and its first sign-off (run signoff-eco-9e26f87) failed only on `routing` (36 violations between trunks and neighbours), `drc` (2 M5 markers at one of them) and `record` (no row for `etu_eco` yet), with the `[frozen]` table, timing (setup +3.2 ps at SS, hold +25.6, +14.7 and +6.9 ps), IR drop, power and the own layout checks passing (`runs/trunks.rst`). Its setup and fast-corner hold slack are 0.5 and 1.1 ps below release 1.0's. The neighbour route with the trunks held as special wires, its sign-off, one `make signoff` from an empty build folder with `--record`, the release run and the hand-off trial on the ECO's views have not been run.
+* Release 1.1: the clock-layer ECO (`eco/`) routes every trunk within reach of its own pins (run eco-9e26f87: `7_1_trunks` left 3 router markers and 2.7 um past the reach, two short rounds of the trunks that were left left none, `PASS clock_layers` with 0.0 um), and its first sign-off (run signoff-eco-9e26f87) failed only on `routing` (36 violations between trunks and neighbours), `drc` (2 M5 markers at one of them) and `record` (no row for `etu_eco` yet), with the `[frozen]` table, timing (setup +3.2 ps at SS, hold +25.6, +14.7 and +6.9 ps), IR drop, power and the own layout checks passing (`runs/trunks.rst`). Its setup and fast-corner hold slack are 0.5 and 1.1 ps below release 1.0's. Holding the trunks as special wires instead left 53 routing violations (run routing-special-cfb3777). Moving the violating neighbours, the sign-off of that block, one `make signoff` from an empty build folder with `--record`, the release run and the hand-off trial on the ECO's views have not been run.
 * Release 1.0 is made from the block of signoff-2c637af with the clock-layer miss listed: `make signoff` exits with an error on that own check, and `signoff run signoff/etu.toml --release` (run release-2c637af) gives SIGNOFF PASS with 28 checks passed, because the pending row names an own check that `signoff` does not make (`runs/release-1.0.rst`).
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of commit 2c637af, ci-2c637af, passed in 29:46 beside the four-thread release run): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 

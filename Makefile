@@ -46,16 +46,21 @@ lint:
 ECO_SIGNOFF := signoff run signoff/etu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 ECO_CHECK_VARS := FLOW_DIR=$(FLOW_DIR) LAYOUT_DB=$(ECO_DIR)/6_final.odb SCAN_ODB=$(ECO_DIR)/6_final.odb
 
+# The signoff command reads none of the views, so it runs beside the views and the own checks, which read the
+# views' SPEF; its output goes to build/signoff/etu_eco.log and is printed when it ends.
 signoff:
 	@status=0; \
 	$(MAKE) eco-gds || exit 1; \
+	mkdir -p build/signoff; \
+	$(ECO_SIGNOFF) --out build/signoff/etu_eco > build/signoff/etu_eco.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) handoff VIEW_DIR=$(ECO_DIR) || status=1; \
-	$(ECO_SIGNOFF) --out build/signoff/etu_eco || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	cp $(CHECK_DIR)/clock_layers.txt $(HANDOFF_DIR)/clock_layers.txt || status=1; \
 	cp $(CHECK_DIR)/logs/layout.log $(HANDOFF_DIR)/layout_checks.txt || status=1; \
+	wait $$signoff_pid || { echo "signoff run failed"; status=1; }; \
+	cat build/signoff/etu_eco.log; \
 	exit $$status
 
 # Sign-off of release 1.0's block alone, as its records give it

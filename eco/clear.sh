@@ -2,9 +2,12 @@
 # Clear the markers between the clock trunks and their neighbours (eco/clear.py), a session a step:
 # the router's check of the whole block, then, while it finds a marker between a trunk and another
 # net, a route of those nets with the trunks held, for up to ETU_CLEAR_ROUNDS rounds (3).
-# A route that stops with DRT-1231 (a pin without access point) is run once more with that pin's
-# net unrouted too. The stage saves 7_4_clear.odb only from a database whose check found no such
-# marker; any other failure stops it.
+# A route that stops with DRT-1231 (a pin without access point) is run again with that pin's net
+# unrouted too, up to three attempts, and stops on the same pin twice. The list of such pins of
+# round N starts from eco/7_4_clear_N.unroute where that file exists: pins on which a route of the
+# same database has stopped before, so that a rebuild does not lose an attempt on them.
+# The stage saves 7_4_clear.odb only from a database whose check found no such marker; any other
+# failure stops it.
 set -o pipefail
 dir=${ETU_BUILD:?}
 rounds=${ETU_CLEAR_ROUNDS:-3}
@@ -33,14 +36,18 @@ for round in $(seq 1 $((rounds + 1))); do
   fi
   out=7_4_clear_$round
   list=$dir/$out.unroute
-  : > "$list"
-  for attempt in 1 2; do
+  if [ -f "eco/$out.unroute" ]; then
+    cp "eco/$out.unroute" "$list"
+  else
+    : > "$list"
+  fi
+  for attempt in 1 2 3; do
     log=${out}_route_$attempt
     if ETU_CLEAR_STEP=route ETU_CLEAR_IN=$in ETU_CLEAR_OUT=$out ETU_CLEAR_MARKERS=$check ETU_CLEAR_UNROUTE=$list run "$log"; then
       break
     fi
     pin=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/\1/p' "$dir/logs/$log.log" | head -1)
-    if [ -z "$pin" ] || [ "$attempt" -eq 2 ]; then
+    if [ -z "$pin" ] || [ "$attempt" -eq 3 ] || grep -qxF -- "$pin" "$list"; then
       echo "clear.sh: route of round $round failed (attempt $attempt)" >&2
       exit 1
     fi

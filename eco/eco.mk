@@ -14,7 +14,7 @@ ECO_COMMON := eco/eco_lib.py flow/lib.tcl flow/kit.tcl flow/settings.tcl flow/tr
 TRUNK_INPUTS := $(ECO_START) eco/trunk_route.py $(ECO_COMMON)
 REPAIR_INPUTS := $(ECO_DIR)/7_1_trunks.odb eco/trunk_repair.py eco/trunk_repair.sh $(ECO_COMMON)
 NEIGHBOUR_INPUTS := $(ECO_DIR)/7_2_trunks.odb eco/neighbour_route.py eco/neighbour_route.sh $(ECO_COMMON)
-CLEAR_INPUTS := $(ECO_DIR)/7_3_route.odb eco/clear.py eco/clear.sh $(ECO_COMMON)
+CLEAR_INPUTS := $(ECO_DIR)/7_3_route.odb eco/clear.py eco/clear.sh $(wildcard eco/7_4_clear_*.unroute) $(ECO_COMMON)
 ECO_FINAL_INPUTS := $(ECO_DIR)/7_4_clear.odb eco/final.tcl $(ECO_COMMON)
 
 .PHONY: eco eco-gds

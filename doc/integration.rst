@@ -6,6 +6,7 @@ This guide tells you what to connect, how to clock and reset the block, and what
 Every figure names the run that measured it, and the runs are described in ``runs/``.
 The views of release 1.0 come from run signoff-2c637af (``runs/release-1.0.rst``). Its abstract, netlist and timing models are byte for byte those of run eco-c1f6d8e, its SDC files hold the same lines in another order, and its GDS and SPEF differ only in their dates, so the figures below that name eco-c1f6d8e or handoff-eco-c1f6d8e hold for release 1.0.
 The timing models of release 1.0 read more slack than the routed netlist, up to 96 ps at the ``tclk`` inputs at SS (``runs/handoff.rst``). The models that ``make handoff`` now writes from the same database replace them, and the figures below that name run handoff-models-82b34d1 are theirs.
+The block of the clock-layer ECO, which ``make signoff`` now builds and from which ``make handoff`` writes the views, is not yet released, and its figures differ from these by a few picoseconds: its ``tclk`` insertion at SS is 336.0 ps against 333.7 ps, and its hold slack at the link, fabric and scan inputs is 2.1 to 5.4 ps smaller (run handoff-eco-e12ae29 in ``runs/handoff.rst``), so the input hold requirements below are that much short for it. Its pins and outline are those of release 1.0 (its ``[frozen]`` table found no change in either).
 
 Views
 =====

@@ -404,3 +404,144 @@ Not tried
 * The models were read only at the SDC's 2 fF loads and BUFx2 drivers. Their clock pins have no slew index, so the slew of the top's clock at the pin is not modelled.
 * Mode shift has no TT model.
 * No view times a change of ``scan_en``, since both modes hold it constant.
+
+Trial handoff-eco-e12ae29
+=========================
+
+Run handoff-eco-e12ae29 is ``make handoff-trial NUM_CORES=14`` at commit e12ae29 on the hand-off views that ``make signoff`` wrote for the clock-layer ECO's block in run signoff-eco-e12ae29.
+It took 8 minutes and ended with ``handoff-trial: every view read``: the abstract agrees with the documents (748 open M7 tracks every 0.256 um from 0.016 um), and in every port group of every corner and mode the model reads the routed netlist's worst slack to the 0.1 ps that the trial prints, so no model is optimistic.
+
+The ECO moved the clock trunks, and with them the clock's arrival at the block's port registers, so the port slacks differ from release 1.0's.
+The reference register's ``tclk`` insertion at SS is 336.0 ps against 333.7 ps (signoff's ``clock_arrival_tclk_func_SS_ns``).
+The hold slack at the link, fabric and scan inputs is 2.1 to 5.4 ps smaller than release 1.0's, and the setup slack at the link, fabric and scan outputs 1.1 to 5.5 ps smaller, all still met at the SDC's budgets; the APB ports move by 0.3 ps at most.
+So the figures of ``doc/integration.rst``, which were read from release 1.0's views (insertion delays, input hold requirements), do not hold for this block to the picosecond and must be read again from the views of the release run.
+
+.. list-table:: Worst port slack of the routed netlist in ps, release 1.0 (handoff-models-82b34d1) / ECO (handoff-eco-e12ae29); the ECO's models read the same as its netlist
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func, SS
+     - func, TT
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Link inputs
+     - setup
+     - 323.0 / 329.1
+     - 405.7 / 410.3
+     - 447.6 / 449.7
+     - 9,323.0 / 9,329.1
+     - 9,447.6 / 9,449.7
+   * - Link inputs
+     - hold
+     - 38.4 / 34.9
+     - 26.3 / 23.6
+     - 16.7 / 13.9
+     - 38.4 / 34.9
+     - 16.7 / 13.9
+   * - Link outputs
+     - setup
+     - 207.5 / 202.5
+     - 319.3 / 315.4
+     - 379.9 / 376.1
+     - 9,207.5 / 9,202.5
+     - 9,379.9 / 9,376.1
+   * - Link outputs
+     - hold
+     - 85.4 / 89.0
+     - 55.9 / 58.7
+     - 38.2 / 41.0
+     - 85.4 / 89.0
+     - 38.2 / 41.0
+   * - Fabric inputs
+     - setup
+     - 7.7 / 10.9
+     - 127.1 / 129.2
+     - 188.6 / 190.3
+     - 9,007.7 / 9,010.9
+     - 9,188.6 / 9,190.3
+   * - Fabric inputs
+     - hold
+     - 46.4 / 44.3
+     - 28.1 / 25.7
+     - 15.8 / 13.5
+     - 46.4 / 44.3
+     - 15.8 / 13.5
+   * - Fabric outputs
+     - setup
+     - 233.9 / 231.8
+     - 315.5 / 314.4
+     - 354.1 / 351.2
+     - 9,233.9 / 9,231.8
+     - 9,354.1 / 9,351.2
+   * - Fabric outputs
+     - hold
+     - 83.0 / 85.1
+     - 53.1 / 54.4
+     - 34.8 / 36.0
+     - 83.0 / 85.1
+     - 34.8 / 36.0
+   * - APB inputs
+     - setup
+     - 4,856.5 / 4,856.7
+     - 5,030.5 / 5,030.6
+     - 5,128.8 / 5,128.9
+     - 4,856.5 / 4,856.7
+     - 5,128.8 / 5,128.9
+   * - APB inputs
+     - hold
+     - 34.1 / 34.3
+     - 19.2 / 19.5
+     - 10.0 / 10.2
+     - 34.1 / 34.3
+     - 10.0 / 10.2
+   * - APB outputs
+     - setup
+     - 5,297.6 / 5,297.4
+     - 5,352.4 / 5,352.3
+     - 5,383.4 / 5,383.4
+     - 5,297.6 / 5,297.4
+     - 5,383.4 / 5,383.4
+   * - APB outputs
+     - hold
+     - 91.4 / 91.4
+     - 60.5 / 60.5
+     - 42.6 / 42.6
+     - 91.4 / 91.4
+     - 42.6 / 42.6
+   * - Scan inputs
+     - setup
+     - 167.2 / 172.2
+     - 259.8 / 260.0
+     - 292.6 / 292.3
+     - 4,667.2 / 4,672.2
+     - 4,792.6 / 4,792.3
+   * - Scan inputs
+     - hold
+     - 41.7 / 36.3
+     - 24.8 / 20.8
+     - 14.9 / 11.2
+     - 41.7 / 36.3
+     - 14.9 / 11.2
+   * - Scan outputs
+     - setup
+     - 253.7 / 248.2
+     - 313.4 / 309.6
+     - 348.4 / 345.3
+     - 4,753.7 / 4,748.2
+     - 4,848.4 / 4,845.3
+   * - Scan outputs
+     - hold
+     - 91.7 / 91.7
+     - 61.2 / 61.2
+     - 43.0 / 43.0
+     - 91.7 / 91.7
+     - 43.0 / 43.0
+   * - Reset inputs
+     - setup
+     - 923.0 / 923.0
+     - 947.6 / 947.7
+     - 959.8 / 959.8
+     - 150.5 / 150.8
+     - 448.1 / 448.3

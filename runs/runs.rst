@@ -258,6 +258,50 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 0 router markers, 53 routing violations between trunks and neighbours
      - 12,171
+   * - eco-e12ae29
+     - e12ae29 (make of 7_4_clear in the working build folder), fourteen threads
+     - 32
+     - clock-layer ECO: the router's check and one route of 15 neighbours with keep-outs
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 36 markers between trunks and neighbours before, 0 after
+     - 12,171
+   * - signoff-eco-e12ae29
+     - e12ae29 (make signoff --record in the working build folder), fourteen threads
+     - 32
+     - sign-off of the ECO's block: SIGNOFF PASS, own checks pass
+     - 86,931 placed
+     - +3.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 routing violations, 0 DRC markers, 0.0 um of trunk wire past the reach
+     - 12,171
+   * - eco-7332bca
+     - 7332bca (make of 7_4_clear with the known pin in the working build folder), fourteen threads
+     - 32
+     - clock-layer ECO: 7_4_clear in one route attempt, 40 minutes
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - database byte for byte that of eco-e12ae29
+     - 12,171
+   * - signoff-eco-7332bca
+     - 7332bca (make signoff --record in the working build folder, signoff beside views and own checks), fourteen threads
+     - 32
+     - sign-off of the ECO's block: SIGNOFF PASS, own checks pass, 32:40
+     - 86,931 placed
+     - +3.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 routing violations, 0 DRC markers, 0.0 um of trunk wire past the reach
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.

@@ -536,3 +536,98 @@ That attempt ended with no marker after sixteen passes (4,566, 258, 158, 13, 2, 
 So the router does not see these rules against special wires either, and a route in which it does not see a violation leaves the neighbour there.
 The neighbour route is therefore back to the trunks as obstructions (9e26f87's script), which ran at twice the speed and left fewer violations, and the special-wire hold is not kept.
 The next attempt must find the violations with every net a normal net, as signoff's check does, and move only the neighbours: for example unroute the neighbours that such a check names and route them again with a keep-out around the trunk shapes that covers the end-of-line and corner distances, or a last plain route of every net, after which the layout check must pass again.
+
+Neighbours moved clear of the trunks (run eco-e12ae29)
+------------------------------------------------------
+
+Stage ``7_4_clear`` (``eco/clear.sh``, ``eco/clear.py``, commit e12ae29) follows the neighbour route.
+Its check step loads the block with every net a normal net and runs the router's own check over the whole block (``drt::check_drc``), so that every rule applies between a trunk and its neighbours; it keeps the markers whose sources are a trunk and another net.
+Its route step unroutes the other net of each such marker and routes it again as the neighbour route does (trunks held as obstructions, ``-no_pin_access``, 64 passes), with each trunk shape on the marker's layer within 0.2 um of the marker held grown by a keep-out: 50 nm on M4 to M6 and 35 nm on M2 and M3, the largest distance of the end-of-line keep-out (48 nm ahead, 24 nm aside on M4 and M5) and corner spacing (40 nm) rules of the kit's technology LEF, rounded up. The router keeps its spacing from the grown shape, so the neighbour ends clear of those rules, which it does not read against an obstruction.
+The stage repeats check and route, a session a step, for up to three rounds, and saves ``7_4_clear.odb`` only from a database whose check found no such marker; a route that stops on DRT-1231 runs once more with that pin's net unrouted as well.
+
+Run eco-e12ae29 is ``make build/eco/7_4_clear.odb NUM_CORES=14`` in the working build folder on ``7_3_route.odb``, which ``make`` had first rebuilt from 9e26f87's neighbour route (same passes as in eco-9e26f87: 4,688 markers after the first pass, 0 at the end, trunk wires unchanged).
+The stage took 55 minutes, with a peak of 36.4 GB:
+
+* check of ``7_3_route`` (6 minutes with loading): 1,114 markers, of which 36 between a trunk and another net, the same 36 as signoff's routing check in run signoff-eco-9e26f87 (the same net pairs, rules and places); the others are 971 markers of one net alone that is no trunk, 21 of one trunk alone and 86 between two nets that are no trunks.
+  Signoff's routing check found none of those on this block.
+  The same check of release 1.0's ``6_final.odb`` (run after this one, with the check step of ``eco/clear.py`` at 7332bca, 5 minutes) reported 1,049 markers: 943 of one net alone, 25 of one trunk alone, 81 between two other nets and none between a trunk and another net, on the block on which signoff's routing check found 0 violations; so the stage acts only on markers between a trunk and another net.
+* route, first attempt: 14 nets unrouted, 56 trunk shapes held grown; stopped 11 minutes in on ``[ERROR DRT-1231] Pin g_link\[0\].u_link_tx.slot_data\[0\]\[219\]$_DFFE_PP_/SE does not have access point``.
+* route, second attempt, with that pin's net (``net580``) unrouted too: 15 nets, markers 262, 77, 78, 3, 3, 0 over six passes in 32 minutes; the trunk wires unchanged.
+* check of that database (6 minutes): 1,078 markers, none between a trunk and another net; the other three groups unchanged at 971, 21 and 86.
+
+The parser of the check step stops on a line it does not know: a copy of the first check's report with one line added (``comment: an unknown line``) stopped the step with ``unparsed line`` and exit 1, a missing report with ``no check report`` and exit 1, and the unchanged report gave the same 36 markers again.
+A route error does not end an ``openroad -python`` session (``evalTclString`` returns), so the route step fails on the freed nets left without wire after it, as the first attempt did (``14 unrouted nets left``).
+
+Before this run, the first rebuild of ``7_3_route`` in this build folder was killed by the kernel (``Out of memory: Killed process 32659 (openroad.bin)``, 33.2 GB resident) 4 minutes into its first pass, because a first trial of the router's check on the whole block (32.6 GB at two threads, 25 minutes) ran beside it; the rebuild was started again alone.
+So the check and a detailed route must not run at the same time on this machine.
+
+Sign-off of the ECO's block (run signoff-eco-e12ae29)
+-----------------------------------------------------
+
+Run signoff-eco-e12ae29 is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in the same build folder right after eco-e12ae29 at commit e12ae29: ``6_final`` and the GDS of the ECO from ``7_4_clear.odb``, the ECO's hand-off views, ``signoff run signoff/etu_eco.toml`` and the own checks on ``build/eco/6_final.odb``.
+It exited 0 after 48:50, with a peak of 11.7 GB::
+
+    PASS  frozen       5 of 5 items passed, 465 s
+    PASS  slack        36 of 36 items passed, 558 s
+    PASS  routing      6 of 6 items passed, 1267 s
+    PASS  drc          3 of 3 items passed, 1538 s
+    SIGNOFF PASS etu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS clock_layers 181 trunk and 1443 leaf nets, 0.0 um of trunk wire off M5 and M6
+    scan-sim: PASS
+    xsim: PASS
+
+``routing`` found 0 violations, 0 shorts and 0 of 88,054 signal nets open (36 violations on the block of signoff-eco-9e26f87), and ``drc`` 0 markers on the 124 of 620 windows it ran (2 before), with 41,857 markers in the 16 rules that it does not judge (41,569 on release 1.0).
+``record`` wrote the ``etu_eco`` rows of ``runs/signoff.csv``.
+The own checks passed: utilization 55.92%, SLVT 11.3% of 86,931 cells, padding on 19,449 cells, no shape on the 748 reserved M7 tracks, and ``tclk`` skew 60.3, 47.8 and 40.8 ps at SS, TT and FF; ``make scan-sim`` shifted 16 chains with 0 mismatches and ``make xsim`` read 2,272 samples with 0 failures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release-2c637af)
+     - ECO (signoff-eco-e12ae29)
+   * - setup at SS, TT, FF (func)
+     - +3.7, +133.0, +195.0 ps
+     - +3.2, +133.2, +194.8 ps
+   * - hold at SS, TT, FF
+     - +25.8, +14.0, +8.0 ps
+     - +25.6, +14.7, +6.9 ps
+   * - setup at SS, TT, FF (shift)
+     - +127.1, +348.0, +448.1 ps
+     - +127.4, +348.1, +448.3 ps
+   * - worst slew, SS
+     - 296.4 ps
+     - 295.8 ps
+   * - IR drop VDD, VSS
+     - 1.44%, 1.16%
+     - 1.44%, 1.16%
+   * - power at TT
+     - 150.98 mW
+     - 150.98 mW
+   * - wire length, vias
+     - 791,757 um, 902,384
+     - 791,898 um, 904,574
+   * - routing violations, DRC markers
+     - 0, 0
+     - 0, 0
+   * - trunk wire off M5 and M6 past the reach (own check)
+     - 327.1 um
+     - 0.0 um
+
+The ECO's setup slack at SS is 0.4 ps and its hold slack at FF 1.1 ps below release 1.0's, both still met; hold at TT is 0.7 ps better.
+The ``[frozen]`` table found 0 changes in netlist, placement, base layers, pins and outline against release 1.0's database, so the ECO is metal-only.
+This block was built in the working build folder in steps (eco-9e26f87's trunk stages, then eco-e12ae29), not yet by one ``make signoff`` from an empty build folder.
+
+Rebuild of ``7_4_clear`` with the known pin (run eco-7332bca)
+-------------------------------------------------------------
+
+Commit 7332bca lists the pin on which the first route attempt of eco-e12ae29 stopped in ``eco/7_4_clear_1.unroute``, from which ``eco/clear.sh`` now starts the list of round 1, as ``flow/5_3_eco.unroute`` does for the flow's first routed ECO, and allows three attempts.
+Run eco-7332bca is ``make build/eco/7_4_clear.odb NUM_CORES=14`` in the same build folder with those scripts, on the same ``7_3_route.odb``.
+It took 40:13 (check 5 minutes, route 30, check 5), peak 36.6 GB, against 55 minutes: the route ran in one attempt with the same 15 nets, the same passes (262, 77, 78, 3, 3, 0) and the same check results (36 markers between a trunk and another net before, none after), and saved a ``7_4_clear.odb`` byte for byte that of eco-e12ae29 (MD5 5892a35e7a9943faa9c89d2711a5a307), so the stage keys of ``6_final`` and of the block signed off in signoff-eco-e12ae29 are unchanged.
+
+Sign-off at commit 7332bca (run signoff-eco-7332bca)
+----------------------------------------------------
+
+Run signoff-eco-7332bca is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 7332bca in the same build folder, on the block of eco-7332bca (byte for byte that of eco-e12ae29), with the views' key removed by hand so that the views were written again beside the signoff command, as the changed ``make signoff`` now runs them.
+It exited 0 after 32:40 (peak 12.8 GB), against 48:50 for the same work one part after the other in signoff-eco-e12ae29: ``SIGNOFF PASS etu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, every figure as in signoff-eco-e12ae29, and every own check passing again (``PASS clock_layers ... 0.0 um``, ``scan-sim: PASS``, ``xsim: PASS``).
+The signoff command took 1,928 s of the 32:40 beside the views and own checks, against 1,969 s alone.

@@ -11,12 +11,13 @@ This is **release 1.0** of etu, and the block is **not signed off**.
 The detailed router put 327.1 um of trunk wire on other layers than M5 and M6 beyond the 0.32 um reach of a pin's via stack (`runs/release-1.0.rst`).
 
 Release 1.1 is in preparation and not made yet.
-It is a metal-only ECO on release 1.0's routed database (`eco/`, `make eco`), which routes the 181 clock trunks again on M5 and M6 with a fence of obstructions that leaves M2 to M4 open only within reach of the trunk pins, and then routes the nets beside the new trunks around them.
+It is a metal-only ECO on release 1.0's routed database (`eco/`, `make eco`), which routes the 181 clock trunks again on M5 and M6 with a fence of obstructions that leaves M2 to M4 open only within reach of the trunk pins, then routes the nets beside the new trunks around them, and then moves the neighbours that the router's own check, with every net a normal net, finds too close to a trunk, with a keep-out around the trunk shapes there (stage `7_4_clear`).
 The RTL, the netlist, the placement, the clock tree and the scripts that build release 1.0 are unchanged, so `make gds` still builds release 1.0's block, and `make signoff-1.0` signs it off alone.
 `make signoff` now builds release 1.0's database, then the ECO, writes the hand-off views from the ECO's block, and runs `signoff` on the ECO's configuration (`signoff/etu_eco.toml`, with a `[frozen]` table on release 1.0's database) and the own checks on the ECO's block.
-The ECO's trunk stages now leave no trunk wire off M5 and M6 past the reach (0.0 um against release 1.0's 327.1 um, run eco-9e26f87), and its first sign-off (run signoff-eco-9e26f87, in the working build folder) passed every check but two: `routing` found 36 violations of end-of-line, corner and spacing rules between trunks and their neighbours, and the DRC deck 2 M5 spacing markers at one of them, because the neighbour route had held the trunks as obstructions, which the router reads without those rules.
-A trial that held the trunks as special wires, as the supply grid is held, left 53 such violations (run routing-special-cfb3777), so the router does not see those rules against special wires either, and the neighbour route keeps the obstructions; the neighbours that violate them are still to be moved (`runs/trunks.rst`).
-![Clock trunks of the ECO's block (run eco-9e26f87), made by eco/trunk_picture.py: M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-eco.png)
+On the ECO's block built in the working build folder, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at commit e12ae29 gave `SIGNOFF PASS etu_eco: 29 passed`, with 0 routing violations, 0 DRC markers and 0 changes in the `[frozen]` table, and every own check passed, the clock-layer check with 0.0 um of trunk wire off M5 and M6 past the reach against release 1.0's 327.1 um (run signoff-eco-e12ae29, `runs/trunks.rst`); at commit 7332bca, on the same block, it passed again in 32:40 with the signoff command beside the views and own checks (run signoff-eco-7332bca).
+Its setup slack at SS is 0.4 ps and its hold slack at FF 1.1 ps below release 1.0's, both met.
+That block was built in steps, and one `make signoff` from an empty build folder, the release run and the hand-off trial on its views from that run are still to come, so release 1.0 stays the release.
+![Clock trunks of the ECO's block (run eco-9e26f87; the later stages leave the trunk wires unchanged), made by eco/trunk_picture.py: M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-eco.png)
 
 `runs/etu-trunks-1.0.png` shows release 1.0's trunks in the same way.
 The figures below are release 1.0's.
@@ -77,8 +78,8 @@ Closed:
 
 Open:
 
-* Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow. The clock-layer ECO below meets the rule on its own block, which is not yet signed off.
-* Release 1.1: the clock-layer ECO (`eco/`) routes every trunk within reach of its own pins (run eco-9e26f87: `7_1_trunks` left 3 router markers and 2.7 um past the reach, two short rounds of the trunks that were left left none, `PASS clock_layers` with 0.0 um), and its first sign-off (run signoff-eco-9e26f87) failed only on `routing` (36 violations between trunks and neighbours), `drc` (2 M5 markers at one of them) and `record` (no row for `etu_eco` yet), with the `[frozen]` table, timing (setup +3.2 ps at SS, hold +25.6, +14.7 and +6.9 ps), IR drop, power and the own layout checks passing (`runs/trunks.rst`). Its setup and fast-corner hold slack are 0.5 and 1.1 ps below release 1.0's. Holding the trunks as special wires instead left 53 routing violations (run routing-special-cfb3777). Moving the violating neighbours, the sign-off of that block, one `make signoff` from an empty build folder with `--record`, the release run and the hand-off trial on the ECO's views have not been run.
+* Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow. The clock-layer ECO below meets the rule on its own block, which passes sign-off in the working build folder but is not yet released.
+* Release 1.1: the clock-layer ECO (`eco/`) routes every trunk within reach of its own pins (run eco-9e26f87: `7_1_trunks` left 3 router markers and 2.7 um past the reach, two short rounds of the trunks that were left left none, `PASS clock_layers` with 0.0 um). Its first sign-off (run signoff-eco-9e26f87) failed on `routing` (36 violations between trunks and neighbours, which the router does not see against trunks held as obstructions), `drc` (2 M5 markers at one of them) and `record`; holding the trunks as special wires instead left 53 (run routing-special-cfb3777). Stage `7_4_clear` finds those markers by the router's own check with every net a normal net (the same 36) and routes the 15 neighbours again with a keep-out around the trunk shapes next to them (run eco-e12ae29), and the block then signs off: `SIGNOFF PASS etu_eco: 29 passed`, 0 routing violations, 0 DRC markers, setup +3.2 ps at SS, hold +25.6, +14.7 and +6.9 ps, and every own check passing (run signoff-eco-e12ae29, `runs/trunks.rst`). Its setup and fast-corner hold slack are 0.4 and 1.1 ps below release 1.0's. That block was built in steps in the working build folder; one `make signoff` from an empty build folder with `--release --record`, and the hand-off trial on the views of that run, have not been run. The router's check also reports 971 markers of one net alone, 21 of one trunk alone and 86 between two other nets on this block, unchanged by the stage, which signoff's routing check does not count; on release 1.0's block, which passed that check with 0 violations, it reports 943, 25 and 81 of them.
 * Release 1.0 is made from the block of signoff-2c637af with the clock-layer miss listed: `make signoff` exits with an error on that own check, and `signoff run signoff/etu.toml --release` (run release-2c637af) gives SIGNOFF PASS with 28 checks passed, because the pending row names an own check that `signoff` does not make (`runs/release-1.0.rst`).
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of commit 2c637af, ci-2c637af, passed in 29:46 beside the four-thread release run): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 
@@ -91,7 +92,7 @@ Known weaknesses:
 * Two mutants survive: a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word.
 * The clock-layer check counts a trunk shape within 0.32 um of one of its pins as pin access, the reach of a via stack past one neighbour's track and an M5 strap pair; a stack that must pass more occupied tracks counts as a miss.
 * Mode `func` holds `scan_en` low and mode `shift` holds it high, so no view and neither mode times its switch between shift and capture.
-* The hand-off timing models were optimistic by 46 to 96 ps at the `tclk` inputs up to release 1.0. They are now written so that every port group reads the routed netlist's worst slack at every corner and mode in the hand-off trial (run handoff-models-82b34d1 in `runs/handoff.rst`), but only with ideal clocks and the SDC's drivers and loads, only in OpenSTA, and with a second clock-to-output group per output that a timer keeping one group per arc would lose.
+* The hand-off timing models were optimistic by 46 to 96 ps at the `tclk` inputs up to release 1.0. They are now written so that every port group reads the routed netlist's worst slack at every corner and mode in the hand-off trial (run handoff-models-82b34d1 in `runs/handoff.rst`, and run handoff-eco-e12ae29 on the views of the clock-layer ECO's block), but only with ideal clocks and the SDC's drivers and loads, only in OpenSTA, and with a second clock-to-output group per output that a timer keeping one group per arc would lose.
 * The hand-off SDC times the ports against clock pins inside the block, as the block's own constraints do, and fixes its reference register from the SS session.
 
 ## Tools
@@ -103,7 +104,9 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 
 `bash .ci/run` runs `make ci`, which runs, side by side where they don't depend on each other, `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
-`make signoff` builds release 1.0's block to GDS, then the clock-layer ECO (`make eco-gds`), writes the hand-off views from the ECO's block, runs the whole `signoff run signoff/etu_eco.toml`, then `make check-layout`, `make scan-sim` and `make xsim` on the ECO's block, and fails if any part fails; `make signoff-1.0` runs `signoff run signoff/etu.toml` on release 1.0's block.
-The ECO's first trunk route took 29 minutes with fourteen threads (run eco-trunks-82b34d1, 25 GB) and a further round of trunks 25 minutes beside a CI rehearsal (run trunkrepair-0720092); the rest of the ECO has not been timed.
-From an empty build folder it took 3 hours 28 minutes to the hand-off views with `NUM_CORES=12` (run signoff-2c637af), 67 minutes of it in the detailed route and 43 and 38 in the two routed ECOs' routes, then 40 minutes for the sign-off run and 12 for the own checks, 4 hours 20 minutes in all; with the Makefile's eight threads the stage times of runs route-9c9a570 and eco-c1f6d8e add up to about five and a half hours. The detailed route needs about 33 GB, so run one at a time.
+`make signoff` builds release 1.0's block to GDS, then the clock-layer ECO (`make eco-gds`), then runs the whole `signoff run signoff/etu_eco.toml` (output in `build/signoff/etu_eco.log`) beside the hand-off views of the ECO's block and `make check-layout`, `make scan-sim` and `make xsim` on it, and fails if any part fails; `make signoff-1.0` runs `signoff run signoff/etu.toml` on release 1.0's block.
+Release 1.0's `make signoff` from an empty build folder took 3 hours 28 minutes to the hand-off views with `NUM_CORES=12` (run signoff-2c637af), 67 minutes of it in the detailed route and 43 and 38 in the two routed ECOs' routes, then 40 minutes for the sign-off run and 12 for the own checks, 4 hours 20 minutes in all; with the Makefile's eight threads the stage times of runs route-9c9a570 and eco-c1f6d8e add up to about five and a half hours. The detailed route needs about 33 GB, so run one at a time.
+With fourteen threads in the working build folder the ECO's stages took 32 minutes for the first trunk route (run eco-132cc3f, 25 GB), 7 for the trunk rounds (eco-9e26f87), 28 to 34 for the neighbour route (eco-9e26f87, eco-e12ae29; 37 GB), 40 for `7_4_clear` with its known pin (eco-7332bca; 37 GB) and under a minute for the final database and GDS, and in run signoff-eco-e12ae29 the ECO's views took 11 minutes, the sign-off run 33 and the own checks 5, one after the other.
+The router's check in `7_4_clear` needs about 32 GB as well, so nothing that needs much memory may run beside the ECO (a check beside the neighbour route got that route killed by the kernel once, `runs/trunks.rst`).
+`make signoff` from an empty build folder has not been run since the ECO was added; its parts add up to about five and three quarter hours: the flow to release 1.0's final database about 3 hours 20 minutes at twelve threads (signoff-2c637af), the ECO about 1 hour 50 minutes and the views, sign-off run and own checks side by side 33 minutes at fourteen (signoff-eco-7332bca), which is above the aim of five and a half hours for one run.
 Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.

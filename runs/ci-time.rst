@@ -89,3 +89,7 @@ It is a loaded figure; the unloaded one stays that of ci-e9019dd.
 Rehearsal ci-0720092 ran the same way at commit 0720092, which adds ``signoff validate signoff/etu_eco.toml`` to the function checks, beside a fourteen-thread trunk route of the clock-layer ECO, and passed in 27:59 (exit 0).
 The function checks, the floorplan and scan check (15 of 15 in each mode) and ``signoff --early`` (4 passed) passed, and the ECO's configuration validated.
 It is a loaded figure; the unloaded one stays that of ci-e9019dd.
+
+Rehearsal ci-7332bca ran the same way at commit 7332bca, which adds the stage ``7_4_clear`` to the ECO and runs the signoff command of ``make signoff`` beside the views and own checks, beside a ten-thread ``signoff run signoff/etu_eco.toml --release`` of the ECO's block, and passed in 28:22 (exit 0).
+The ECO's configuration validated, the function checks passed (design, bench 15 of 15, coverage, mutants), the floorplan and scan check passed 15 of 15 in each mode, and ``signoff --early`` passed placement, constrained, exceptions and sdc.
+It is a loaded figure; the unloaded one stays that of ci-e9019dd.

@@ -302,6 +302,17 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 0 routing violations, 0 DRC markers, 0.0 um of trunk wire past the reach
      - 12,171
+   * - release-eco-3443224
+     - 3443224 (signoff run --release on the block of signoff-eco-7332bca), ten threads
+     - 32
+     - release bars on the ECO's block: SIGNOFF PASS, 30 passed, record 20 of 20
+     - 86,931 placed
+     - +3.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 routing violations, 0 DRC markers
+     - 12,171
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.

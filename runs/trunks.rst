@@ -631,3 +631,17 @@ Sign-off at commit 7332bca (run signoff-eco-7332bca)
 Run signoff-eco-7332bca is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at commit 7332bca in the same build folder, on the block of eco-7332bca (byte for byte that of eco-e12ae29), with the views' key removed by hand so that the views were written again beside the signoff command, as the changed ``make signoff`` now runs them.
 It exited 0 after 32:40 (peak 12.8 GB), against 48:50 for the same work one part after the other in signoff-eco-e12ae29: ``SIGNOFF PASS etu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``, every figure as in signoff-eco-e12ae29, and every own check passing again (``PASS clock_layers ... 0.0 um``, ``scan-sim: PASS``, ``xsim: PASS``).
 The signoff command took 1,928 s of the 32:40 beside the views and own checks, against 1,969 s alone.
+
+Release bars on the ECO's block (run release-eco-3443224)
+---------------------------------------------------------
+
+``signoff run signoff/etu_eco.toml --release --record`` is refused (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of its own``), so the record comes from a run of its own (signoff-eco-7332bca) and the release bars from another.
+Run release-eco-3443224 is ``signoff run signoff/etu_eco.toml -j 10 --release`` at commit 3443224 in the working copy, with the locked limits beside it, on the block of signoff-eco-7332bca, beside the CI rehearsal ci-7332bca.
+It exited 0 after 38:57 (peak 11.3 GB)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS etu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+So the release bars pass on this block and its figures equal the ``etu_eco`` rows of ``runs/signoff.csv``.
+It is not the release run: that is one ``make signoff`` from a fresh clone with an empty build folder, with ``SIGNOFF_ARGS=--release``, then ``make handoff-trial`` on its views.

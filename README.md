@@ -14,7 +14,7 @@ Release 1.1 is in preparation and not made yet.
 It is a metal-only ECO on release 1.0's routed database (`eco/`, `make eco`), which routes the 181 clock trunks again on M5 and M6 with a fence of obstructions that leaves M2 to M4 open only within reach of the trunk pins, then routes the nets beside the new trunks around them, and then moves the neighbours that the router's own check, with every net a normal net, finds too close to a trunk, with a keep-out around the trunk shapes there (stage `7_4_clear`).
 The RTL, the netlist, the placement, the clock tree and the scripts that build release 1.0 are unchanged, so `make gds` still builds release 1.0's block, and `make signoff-1.0` signs it off alone.
 `make signoff` now builds release 1.0's database, then the ECO, writes the hand-off views from the ECO's block, and runs `signoff` on the ECO's configuration (`signoff/etu_eco.toml`, with a `[frozen]` table on release 1.0's database) and the own checks on the ECO's block.
-On the ECO's block built in the working build folder, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at commit e12ae29 gave `SIGNOFF PASS etu_eco: 29 passed`, with 0 routing violations, 0 DRC markers and 0 changes in the `[frozen]` table, and every own check passed, the clock-layer check with 0.0 um of trunk wire off M5 and M6 past the reach against release 1.0's 327.1 um (run signoff-eco-e12ae29, `runs/trunks.rst`); at commit 7332bca, on the same block, it passed again in 32:40 with the signoff command beside the views and own checks (run signoff-eco-7332bca).
+On the ECO's block built in the working build folder, `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at commit e12ae29 gave `SIGNOFF PASS etu_eco: 29 passed`, with 0 routing violations, 0 DRC markers and 0 changes in the `[frozen]` table, and every own check passed, the clock-layer check with 0.0 um of trunk wire off M5 and M6 past the reach against release 1.0's 327.1 um (run signoff-eco-e12ae29, `runs/trunks.rst`); at commit 7332bca, on the same block, it passed again in 32:40 with the signoff command beside the views and own checks (run signoff-eco-7332bca). `signoff run signoff/etu_eco.toml --release` on that block gave `SIGNOFF PASS etu_eco: 30 passed`, with the lock and the record compared (run release-eco-3443224).
 Its setup slack at SS is 0.4 ps and its hold slack at FF 1.1 ps below release 1.0's, both met.
 That block was built in steps, and one `make signoff` from an empty build folder, the release run and the hand-off trial on its views from that run are still to come, so release 1.0 stays the release.
 ![Clock trunks of the ECO's block (run eco-9e26f87; the later stages leave the trunk wires unchanged), made by eco/trunk_picture.py: M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-eco.png)
@@ -79,7 +79,7 @@ Closed:
 Open:
 
 * Clock layers (in `signoff/pending`): the clock route leaves no trunk guide off M5 and M6, but the detailed router is free to leave a guide's layer, and the routed block of release 1.0 (run signoff-2c637af) carries 327.1 um of trunk wire off M5 and M6 beyond the 0.32 um reach of a pin's via stack (312.0 um after its detailed route). Most of it lies within 0.5 um of a pin, and the rest is short dips to M4 and hops to M7 where a trunk crosses a strap or another net. The check's reach is derived from the cells' pins and the kit's rules, not from what the router does. A second attempt routed the trunks alone before any other net and left as much wire off M5 and M6 (354.4 um), at the same distances from the pins, so the other nets' wires are not the cause: the router leaves M5 and M6 up to half a gcell from a pin and comes back along M4. A third attempt cut the trunks' guides below M5 to their pins plus the reach, and with the trunks routed alone left 248.7 um, so the router, which takes guides as a preference, still leaves M5 and M6 short of the pin (`runs/trunks.rst`). Neither trial was carried into the flow. The clock-layer ECO below meets the rule on its own block, which passes sign-off in the working build folder but is not yet released.
-* Release 1.1: the clock-layer ECO (`eco/`) routes every trunk within reach of its own pins (run eco-9e26f87: `7_1_trunks` left 3 router markers and 2.7 um past the reach, two short rounds of the trunks that were left left none, `PASS clock_layers` with 0.0 um). Its first sign-off (run signoff-eco-9e26f87) failed on `routing` (36 violations between trunks and neighbours, which the router does not see against trunks held as obstructions), `drc` (2 M5 markers at one of them) and `record`; holding the trunks as special wires instead left 53 (run routing-special-cfb3777). Stage `7_4_clear` finds those markers by the router's own check with every net a normal net (the same 36) and routes the 15 neighbours again with a keep-out around the trunk shapes next to them (run eco-e12ae29), and the block then signs off: `SIGNOFF PASS etu_eco: 29 passed`, 0 routing violations, 0 DRC markers, setup +3.2 ps at SS, hold +25.6, +14.7 and +6.9 ps, and every own check passing (run signoff-eco-e12ae29, `runs/trunks.rst`). Its setup and fast-corner hold slack are 0.4 and 1.1 ps below release 1.0's. That block was built in steps in the working build folder; one `make signoff` from an empty build folder with `--release --record`, and the hand-off trial on the views of that run, have not been run. The router's check also reports 971 markers of one net alone, 21 of one trunk alone and 86 between two other nets on this block, unchanged by the stage, which signoff's routing check does not count; on release 1.0's block, which passed that check with 0 violations, it reports 943, 25 and 81 of them.
+* Release 1.1: the clock-layer ECO (`eco/`) routes every trunk within reach of its own pins (run eco-9e26f87: `7_1_trunks` left 3 router markers and 2.7 um past the reach, two short rounds of the trunks that were left left none, `PASS clock_layers` with 0.0 um). Its first sign-off (run signoff-eco-9e26f87) failed on `routing` (36 violations between trunks and neighbours, which the router does not see against trunks held as obstructions), `drc` (2 M5 markers at one of them) and `record`; holding the trunks as special wires instead left 53 (run routing-special-cfb3777). Stage `7_4_clear` finds those markers by the router's own check with every net a normal net (the same 36) and routes the 15 neighbours again with a keep-out around the trunk shapes next to them (run eco-e12ae29), and the block then signs off: `SIGNOFF PASS etu_eco: 29 passed`, 0 routing violations, 0 DRC markers, setup +3.2 ps at SS, hold +25.6, +14.7 and +6.9 ps, and every own check passing (run signoff-eco-e12ae29, `runs/trunks.rst`). Its setup and fast-corner hold slack are 0.4 and 1.1 ps below release 1.0's. That block was built in steps in the working build folder; one `make signoff` from an empty build folder with `SIGNOFF_ARGS=--release` (the signoff command refuses `--release` with `--record`; the record rows come from signoff-eco-7332bca), and the hand-off trial on the views of that run, have not been run. The router's check also reports 971 markers of one net alone, 21 of one trunk alone and 86 between two other nets on this block, unchanged by the stage, which signoff's routing check does not count; on release 1.0's block, which passed that check with 0 violations, it reports 943, 25 and 81 of them.
 * Release 1.0 is made from the block of signoff-2c637af with the clock-layer miss listed: `make signoff` exits with an error on that own check, and `signoff run signoff/etu.toml --release` (run release-2c637af) gives SIGNOFF PASS with 28 checks passed, because the pending row names an own check that `signoff` does not make (`runs/release-1.0.rst`).
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of commit 2c637af, ci-2c637af, passed in 29:46 beside the four-thread release run): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block.
 

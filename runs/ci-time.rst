@@ -93,3 +93,8 @@ It is a loaded figure; the unloaded one stays that of ci-e9019dd.
 Rehearsal ci-7332bca ran the same way at commit 7332bca, which adds the stage ``7_4_clear`` to the ECO and runs the signoff command of ``make signoff`` beside the views and own checks, beside a ten-thread ``signoff run signoff/etu_eco.toml --release`` of the ECO's block, and passed in 28:22 (exit 0).
 The ECO's configuration validated, the function checks passed (design, bench 15 of 15, coverage, mutants), the floorplan and scan check passed 15 of 15 in each mode, and ``signoff --early`` passed placement, constrained, exceptions and sdc.
 It is a loaded figure; the unloaded one stays that of ci-e9019dd.
+
+Rehearsal ci-1fe3053 ran the same way at commit 1fe3053, the commit of release 1.1's build, beside the first stages of that build (``make signoff NUM_CORES=15``, synthesis to clock tree), and passed in 28:56 (exit 0).
+Its parts, from its stage databases' times: synthesis and its database 4:36, floorplan 0:20, global placement 19:25, scan stitching and detailed placement 1:21, and the floorplan checks with ``signoff --early`` 3:14 side by side, with the function checks beside the flow (design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2), and the ECO's configuration validated.
+The floorplan and scan check passed 15 of 15 in each mode, and ``signoff --early`` passed placement, constrained, exceptions and sdc; the lock check had nothing to compare in that clone's folder and reported itself not applicable.
+It is a loaded figure; the unloaded one stays that of ci-e9019dd.

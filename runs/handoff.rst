@@ -545,3 +545,151 @@ So the figures of ``doc/integration.rst``, which were read from release 1.0's vi
      - 959.8 / 959.8
      - 150.5 / 150.8
      - 448.1 / 448.3
+
+Trial handoff-1fe3053 (release 1.1)
+===================================
+
+Run handoff-1fe3053 is ``make handoff-trial NUM_CORES=15`` in the fresh clone of commit 1fe3053, on the hand-off views that ``make signoff`` wrote there from an empty build folder (run signoff-1fe3053, ``runs/release-1.1.rst``), started as soon as the last timing model was written and run beside that run's signoff command.
+It exited 0 after 7:23 (peak 1.3 GB) and ended with ``handoff-trial: every view read``: the abstract agrees with the documents (191.376 x 306.202 um, 1,205 pins, 748 open M7 tracks every 0.256 um from 0.016 um), and in every port group of every corner and mode the model reads the routed netlist's worst slack to the 0.1 ps that the trial prints, so no model is optimistic and none exceeds the netlist by more than the trial's 2 ps bar.
+Its views (abstract, netlist, SDC of each mode, five models) are byte for byte those that run signoff-eco-7332bca wrote in the working build folder, and its comparison table is byte for byte that of run handoff-eco-e12ae29.
+
+.. list-table:: Worst port slack in ps, model / routed netlist, release 1.1 (handoff-1fe3053); every difference is +0.0
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func, SS
+     - func, TT
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Link inputs
+     - setup
+     - 329.1 / 329.1
+     - 410.3 / 410.3
+     - 449.7 / 449.7
+     - 9,329.1 / 9,329.1
+     - 9,449.7 / 9,449.7
+   * - Link inputs
+     - hold
+     - 34.9 / 34.9
+     - 23.6 / 23.6
+     - 13.9 / 13.9
+     - 34.9 / 34.9
+     - 13.9 / 13.9
+   * - Link outputs
+     - setup
+     - 202.5 / 202.5
+     - 315.4 / 315.4
+     - 376.1 / 376.1
+     - 9,202.5 / 9,202.5
+     - 9,376.1 / 9,376.1
+   * - Link outputs
+     - hold
+     - 89.0 / 89.0
+     - 58.7 / 58.7
+     - 41.0 / 41.0
+     - 89.0 / 89.0
+     - 41.0 / 41.0
+   * - Fabric inputs
+     - setup
+     - 10.9 / 10.9
+     - 129.2 / 129.2
+     - 190.3 / 190.3
+     - 9,010.9 / 9,010.9
+     - 9,190.3 / 9,190.3
+   * - Fabric inputs
+     - hold
+     - 44.3 / 44.3
+     - 25.7 / 25.7
+     - 13.5 / 13.5
+     - 44.3 / 44.3
+     - 13.5 / 13.5
+   * - Fabric outputs
+     - setup
+     - 231.8 / 231.8
+     - 314.4 / 314.4
+     - 351.2 / 351.2
+     - 9,231.8 / 9,231.8
+     - 9,351.2 / 9,351.2
+   * - Fabric outputs
+     - hold
+     - 85.1 / 85.1
+     - 54.4 / 54.4
+     - 36.0 / 36.0
+     - 85.1 / 85.1
+     - 36.0 / 36.0
+   * - APB inputs
+     - setup
+     - 4,856.7 / 4,856.7
+     - 5,030.6 / 5,030.6
+     - 5,128.9 / 5,128.9
+     - 4,856.7 / 4,856.7
+     - 5,128.9 / 5,128.9
+   * - APB inputs
+     - hold
+     - 34.3 / 34.3
+     - 19.5 / 19.5
+     - 10.2 / 10.2
+     - 34.3 / 34.3
+     - 10.2 / 10.2
+   * - APB outputs
+     - setup
+     - 5,297.4 / 5,297.4
+     - 5,352.3 / 5,352.3
+     - 5,383.4 / 5,383.4
+     - 5,297.4 / 5,297.4
+     - 5,383.4 / 5,383.4
+   * - APB outputs
+     - hold
+     - 91.4 / 91.4
+     - 60.5 / 60.5
+     - 42.6 / 42.6
+     - 91.4 / 91.4
+     - 42.6 / 42.6
+   * - Scan inputs
+     - setup
+     - 172.2 / 172.2
+     - 260.0 / 260.0
+     - 292.3 / 292.3
+     - 4,672.2 / 4,672.2
+     - 4,792.3 / 4,792.3
+   * - Scan inputs
+     - hold
+     - 36.3 / 36.3
+     - 20.8 / 20.8
+     - 11.2 / 11.2
+     - 36.3 / 36.3
+     - 11.2 / 11.2
+   * - Scan outputs
+     - setup
+     - 248.2 / 248.2
+     - 309.6 / 309.6
+     - 345.3 / 345.3
+     - 4,748.2 / 4,748.2
+     - 4,845.3 / 4,845.3
+   * - Scan outputs
+     - hold
+     - 91.7 / 91.7
+     - 61.2 / 61.2
+     - 43.0 / 43.0
+     - 91.7 / 91.7
+     - 43.0 / 43.0
+   * - Reset inputs
+     - setup
+     - 923.0 / 923.0
+     - 947.7 / 947.7
+     - 959.8 / 959.8
+     - 150.8 / 150.8
+     - 448.3 / 448.3
+   * - Reset inputs
+     - hold
+     - none / none
+     - none / none
+     - none / none
+     - none / none
+     - none / none
+
+The reset inputs have no hold check, since their paths are bounded by a max_delay only.
+The insertion delays and input hold requirements that ``doc/integration.rst`` gives were read from these views by ``scripts/integration_figures.py`` (``tclk`` at SS: model 280.8 to 321.4 ps, reference register 316.5 to 360.9 ps, netlist mean arrival 336.0 ps).
+What the earlier trials did not try was not tried here either (``Not tried`` above).

@@ -313,6 +313,39 @@ Area is standard-cell area without taps, in um2.
      - 0
      - 0 routing violations, 0 DRC markers
      - 12,171
+   * - signoff-1fe3053
+     - 1fe3053 (make signoff SIGNOFF_ARGS=--release in a fresh clone, empty build folder, locked limits beside it), fifteen threads
+     - 32
+     - release 1.1: release 1.0's block, the clock-layer ECO, views, SIGNOFF PASS with the release bars (30 passed, lock 1 of 1, record 20 of 20), own checks pass, 5:30:23
+     - 86,931 placed
+     - +3.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 routing violations, 0 DRC markers, 0.0 um of trunk wire past the reach
+     - 12,171
+   * - handoff-1fe3053
+     - 1fe3053 (make handoff-trial on the views of signoff-1fe3053), fifteen threads
+     - 32
+     - hand-off trial: every view read, every model equal to the netlist in every port group (+0.0 ps), 7:23
+     - 86,931 placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 12,171
+   * - ci-1fe3053
+     - 1fe3053 (bash .ci/run in a fresh clone, empty HOME), beside signoff-1fe3053's first stages
+     - 32
+     - CI: function checks, flow to placement, floorplan checks, signoff --early: pass, 28:56
+     - not counted
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -332,3 +365,4 @@ Records of the runs that decided something:
 * ``runs/signoff-74c1684.rst``: the whole sign-off run after the last ECO.
 * ``runs/signoff-c1f6d8e.rst``: the whole sign-off run of the block routed with the trunks' clock route, after both routed ECOs.
 * ``runs/release-1.0.rst``: ``make signoff`` from an empty build folder at one commit, and the release run on its block.
+* ``runs/release-1.1.rst``: ``make signoff`` with the release bars from an empty build folder at the commit of release 1.1, and the hand-off trial on its views.

@@ -645,3 +645,10 @@ It exited 0 after 38:57 (peak 11.3 GB)::
 
 So the release bars pass on this block and its figures equal the ``etu_eco`` rows of ``runs/signoff.csv``.
 It is not the release run: that is one ``make signoff`` from a fresh clone with an empty build folder, with ``SIGNOFF_ARGS=--release``, then ``make handoff-trial`` on its views.
+
+Release run (run signoff-1fe3053)
+---------------------------------
+
+Run signoff-1fe3053 is ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`` in a fresh clone of commit 1fe3053 with an empty build folder (``runs/release-1.1.rst``).
+Its ECO stages took 31:40 (``7_1_trunks``), 11:34 (``7_2_trunks``, rounds of 13 and 2 trunks), 36:02 (``7_3_route``, 633 neighbours, one attempt) and 40:03 (``7_4_clear``: 36 markers between a trunk and another net, 15 nets routed again in one attempt with the listed pin, then none), and every ECO database is byte for byte the one built in steps in the working build folder (``7_4_clear.odb`` and ``6_final.odb`` MD5 5892a35e7a9943faa9c89d2711a5a307).
+It ended with ``SIGNOFF PASS etu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`` and ``PASS clock_layers 181 trunk and 1443 leaf nets, 0.0 um of trunk wire off M5 and M6`` (release 1.0: 327.1 um).

@@ -692,4 +692,5 @@ Its views (abstract, netlist, SDC of each mode, five models) are byte for byte t
 
 The reset inputs have no hold check, since their paths are bounded by a max_delay only.
 The insertion delays and input hold requirements that ``doc/integration.rst`` gives were read from these views by ``scripts/integration_figures.py`` (``tclk`` at SS: model 280.8 to 321.4 ps, reference register 316.5 to 360.9 ps, netlist mean arrival 336.0 ps).
+``scripts/integration_figures.py`` stops on any file, line or port group it does not find: it was seen failing on a missing trial log folder (``cannot read .../netlist_func_ss.log``, exit 1) and on a copy of ``etu_tt.lib`` with its max clock-tree path renamed (``no min and max clock-tree path on tclk``, exit 1).
 What the earlier trials did not try was not tried here either (``Not tried`` above).

@@ -88,7 +88,7 @@ report_stage_timing 4_1_tree
 # Repair setup at SS, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -71,7 +71,7 @@ global_route -start_incremental
 buffer_bare_inputs $port_buffer_cell
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 500
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]

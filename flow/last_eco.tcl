@@ -17,9 +17,9 @@ apply_clock_layers
 apply_padding
 set_dont_use $dont_use
 
-# Margins of this round in ps, wider than the first round's, because rerouting moved slack by up to 6 ps
+# Setup margin of this round in ps, wider than the first round's, because rerouting moved slack by up to 6 ps;
+# the hold margin is last_hold_margin in flow/closure.tcl
 set last_setup_margin 10
-set last_hold_margin 8
 set eco_slew_margin 10
 set slew_buffer_cell BUFx4_ASAP7_75t_R
 set slew_reach_um 5.0
@@ -105,7 +105,7 @@ global_route -start_incremental
 buffer_slew_violators $slew_buffer_cell $slew_reach_um
 repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $last_setup_margin -repair_tns 100 -max_passes 500
-repair_timing -hold -hold_margin $last_hold_margin
+repair_hold $last_hold_margin
 set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]

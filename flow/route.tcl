@@ -39,7 +39,7 @@ foreach net $trunks {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 500
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $grt_hold_margin
 detailed_placement
 foreach inst $tree_cells {
   $inst setPlacementStatus PLACED

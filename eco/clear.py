@@ -28,9 +28,8 @@ os.makedirs(f"{build}/reports", exist_ok=True)
 trunks = eco_lib.trunk_names(design)
 dbu = block.getDbUnitsPerMicron()
 
-# Keep-out around a trunk shape next to a marker, by layer (um): the largest distance of the end-of-line
-# keep-out and corner rules of the kit's technology LEF on that layer, rounded up
-KEEP_OUT = {"M2": 0.035, "M3": 0.035, "M4": 0.05, "M5": 0.05, "M6": 0.05, "M7": 0.05}
+# Keep-out around a trunk shape next to a marker, by layer (eco_lib.KEEP_OUT)
+KEEP_OUT = eco_lib.KEEP_OUT
 # Trunk shapes within this distance of a marker are grown (um)
 NEAR = 0.2
 

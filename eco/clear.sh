@@ -11,14 +11,17 @@
 set -o pipefail
 dir=${ETU_BUILD:?}
 rounds=${ETU_CLEAR_ROUNDS:-3}
+# The database to clear and the stage saved: 7_3_route and 7_4_clear in the ECO
+first=${ETU_CLEAR_FIRST:-7_3_route}
+result=${ETU_CLEAR_RESULT:-7_4_clear}
 run() {
   openroad -python -no_init -threads "${NUM_CORES:?}" eco/clear.py 2>&1 | tee "$dir/logs/$1.log"
 }
 mkdir -p "$dir/logs" "$dir/reports"
-rm -f "$dir/7_4_clear.odb"
-in=7_3_route
+rm -f "$dir/$result.odb"
+in=$first
 for round in $(seq 1 $((rounds + 1))); do
-  check=7_4_clear_${round}_check
+  check=${result}_${round}_check
   ETU_CLEAR_STEP=check ETU_CLEAR_IN=$in ETU_CLEAR_OUT=$check run "$check" || exit 1
   count=$(sed -n 's/^eco: \([0-9]*\) markers between a trunk and another net$/\1/p' "$dir/logs/$check.log")
   if [ -z "$count" ]; then
@@ -26,15 +29,15 @@ for round in $(seq 1 $((rounds + 1))); do
     exit 1
   fi
   if [ "$count" -eq 0 ]; then
-    cp "$dir/$in.odb" "$dir/7_4_clear.odb"
-    echo "clear.sh: no markers between trunks and other nets in $in; saved $dir/7_4_clear.odb"
+    cp "$dir/$in.odb" "$dir/$result.odb"
+    echo "clear.sh: no markers between trunks and other nets in $in; saved $dir/$result.odb"
     exit 0
   fi
   if [ "$round" -gt "$rounds" ]; then
     echo "clear.sh: $count markers between trunks and other nets left after $rounds rounds" >&2
     exit 1
   fi
-  out=7_4_clear_$round
+  out=${result}_$round
   list=$dir/$out.unroute
   if [ -f "eco/$out.unroute" ]; then
     cp "eco/$out.unroute" "$list"

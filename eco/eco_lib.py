@@ -7,6 +7,11 @@ import odb
 from openroad import Design, Tech
 
 
+# Keep-out around a trunk shape for the nets beside it, by layer (um): the largest distance of the end-of-line
+# keep-out and corner rules of the kit's technology LEF on that layer, rounded up. The detailed router keeps only
+# its plain spacing from an obstruction, so a held trunk shape grown by this keeps its neighbours clear of those rules.
+KEEP_OUT = {"M2": 0.035, "M3": 0.035, "M4": 0.05, "M5": 0.05, "M6": 0.05, "M7": 0.05}
+
 # The Tech object must outlive the session, since its destructor frees the database
 _sessions = []
 

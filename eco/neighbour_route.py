@@ -9,7 +9,12 @@ import eco_lib  # noqa: E402
 
 build = os.environ["ETU_BUILD"]
 stage = os.environ["ETU_ECO_STAGE"]
-design, block = eco_lib.open_design(f"{build}/7_2_trunks.odb")
+# The database with the trunks routed: 7_2_trunks in the ECO, a stage of the flow where the flow routes its trunks first
+source = os.environ.get("ETU_ECO_IN", "7_2_trunks")
+# 1: every trunk shape on a metal layer is held grown by its layer's keep-out (eco_lib.KEEP_OUT), so that the nets
+# routed here keep clear of the end-of-line and corner rules too; else the shapes are held as they are
+keep_out = os.environ.get("ETU_TRUNK_KEEP_OUT", "0") == "1"
+design, block = eco_lib.open_design(f"{build}/{source}.odb")
 tech = block.getTech()
 os.makedirs(f"{build}/reports", exist_ok=True)
 
@@ -74,9 +79,23 @@ if os.path.exists(listed):
             freed.append(net.getName())
         print(f"eco: {pin} on {net.getName()}: wire destroyed, routed again from its guides", flush=True)
 
-# Hold the trunks: their shapes as obstructions, and the nets out of the route
+# Nets of two or more pins without a wire before the route (a flow stage that has not routed them yet); the
+# route must give each a wire
+dbu = block.getDbUnitsPerMicron()
+unwired = [net.getName() for net in others
+           if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) >= 2]
+print(f"eco: {len(unwired)} nets without a wire before the route", flush=True)
+
+# Hold the trunks: their shapes as obstructions, grown by the keep-out where asked, and the nets out of the route
 digest = eco_lib.wire_digest(trunk_nets)
-boxes = eco_lib.obstruct(block, trunk_shapes)
+held_shapes = trunk_shapes
+if keep_out:
+    held_shapes = []
+    for layer, x0, y0, x1, y1 in trunk_shapes:
+        keep = round(eco_lib.KEEP_OUT[layer] * dbu) if layer in eco_lib.KEEP_OUT else 0
+        held_shapes.append((layer, x0 - keep, y0 - keep, x1 + keep, y1 + keep))
+    print(f"eco: trunk shapes held grown by their layer's keep-out", flush=True)
+boxes = eco_lib.obstruct(block, held_shapes)
 held = eco_lib.hold_out(trunk_nets)
 print(f"eco: {len(trunk_nets)} trunk nets held, {len(boxes)} of their shapes as obstructions", flush=True)
 
@@ -91,8 +110,8 @@ print(f"eco: {released} obstructions released, {restored} guides restored on {le
 if eco_lib.wire_digest(trunk_nets) != digest:
     raise SystemExit("eco: the neighbour route changed the trunk wires")
 print("eco: the trunk wires are unchanged", flush=True)
-unrouted = [name for name in freed if block.findNet(name).getWire() is None]
+unrouted = [name for name in sorted(set(freed) | set(unwired)) if block.findNet(name).getWire() is None]
 if unrouted:
-    raise SystemExit(f"eco: {len(unrouted)} freed nets left unrouted, {unrouted[0]} first")
-design.evalTclString(f"write_db {build}/7_3_route.odb")
-print(f"eco: saved {build}/7_3_route.odb", flush=True)
+    raise SystemExit(f"eco: {len(unrouted)} freed or unwired nets left unrouted, {unrouted[0]} first")
+design.evalTclString(f"write_db {build}/{stage}.odb")
+print(f"eco: saved {build}/{stage}.odb", flush=True)

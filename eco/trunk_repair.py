@@ -11,7 +11,10 @@ build = os.environ["ETU_BUILD"]
 reach_um = float(os.environ.get("ETU_ECO_REACH", "0.32"))
 round_number = int(os.environ["ETU_ECO_ROUND"])
 last_round = int(os.environ["ETU_ECO_ROUNDS"])
-start = "7_1_trunks" if round_number == 1 else f"7_2_trunks_{round_number - 1}"
+# The first route's stage and this stage: 7_1_trunks and 7_2_trunks in the ECO
+first = os.environ.get("ETU_TRUNK_FIRST", "7_1_trunks")
+out = os.environ.get("ETU_TRUNK_OUT", "7_2_trunks")
+start = first if round_number == 1 else f"{out}_{round_number - 1}"
 design, block = eco_lib.open_design(f"{build}/{start}.odb")
 tech = block.getTech()
 os.makedirs(f"{build}/reports", exist_ok=True)
@@ -70,8 +73,8 @@ if not failing or round_number > last_round:
     if failing:
         print(f"eco: {len(failing)} trunks still fail after {last_round} rounds: "
               + " ".join(sorted(net.getName() for net in failing)), flush=True)
-    design.evalTclString(f"write_db {build}/7_2_trunks.odb")
-    print(f"eco: saved {build}/7_2_trunks.odb", flush=True)
+    design.evalTclString(f"write_db {build}/{out}.odb")
+    print(f"eco: saved {build}/{out}.odb", flush=True)
 
 
 def route_round():
@@ -129,7 +132,7 @@ def route_round():
 
     # Take the pin access points from the database, as the first route does
     design.evalTclString(f"set_routing_layers -signal M2-{high} -clock {low}-{high}")
-    design.evalTclString(f"detailed_route -output_drc {build}/reports/7_2_trunks_{round_number}_drc.rpt "
+    design.evalTclString(f"detailed_route -output_drc {build}/reports/{out}_{round_number}_drc.rpt "
                          "-droute_end_iter 8 -no_pin_access -verbose 1")
 
     released = eco_lib.release(block, boxes)
@@ -140,8 +143,8 @@ def route_round():
     unrouted = [net.getName() for net in retried if net.getWire() is None]
     if unrouted:
         raise SystemExit(f"eco: {len(unrouted)} retried trunks have no wire, {unrouted[0]} first")
-    design.evalTclString(f"write_db {build}/7_2_trunks_{round_number}.odb")
-    print(f"eco: saved {build}/7_2_trunks_{round_number}.odb", flush=True)
+    design.evalTclString(f"write_db {build}/{out}_{round_number}.odb")
+    print(f"eco: saved {build}/{out}_{round_number}.odb", flush=True)
 
 
 if failing and round_number <= last_round:

@@ -8,6 +8,8 @@ import eco_lib  # noqa: E402
 
 start = os.environ["ETU_ECO_START"]
 build = os.environ["ETU_BUILD"]
+# The stage that this route saves: 7_1_trunks in the ECO, a stage of the flow where the flow routes its trunks first
+out = os.environ.get("ETU_TRUNK_OUT", "7_1_trunks")
 reach_um = float(os.environ.get("ETU_ECO_REACH", "0.32"))
 design, block = eco_lib.open_design(start)
 os.makedirs(f"{build}/reports", exist_ok=True)
@@ -59,7 +61,7 @@ for net in trunk_nets:
 # router crashed in its database update of the access points that it computed itself
 design.evalTclString(f"set_routing_layers -signal M2-{high} -clock {low}-{high}")
 if not os.environ.get("ETU_ECO_DRY"):
-    design.evalTclString(f"detailed_route -output_drc {build}/reports/7_1_trunks_drc.rpt -droute_end_iter 15 -drc_report_iter_step 5 -no_pin_access -verbose 1")
+    design.evalTclString(f"detailed_route -output_drc {build}/reports/{out}_drc.rpt -droute_end_iter 15 -drc_report_iter_step 5 -no_pin_access -verbose 1")
 
 # Give back the other nets and take the obstructions away
 released = eco_lib.release(block, boxes)
@@ -69,5 +71,5 @@ print(f"eco: {released} obstructions released, {restored} guides restored on {le
 if after != before:
     raise SystemExit("eco: the trunk route changed the wires of other nets")
 print("eco: the wires of every other net are unchanged", flush=True)
-design.evalTclString(f"write_db {build}/7_1_trunks.odb")
-print(f"eco: saved {build}/7_1_trunks.odb", flush=True)
+design.evalTclString(f"write_db {build}/{out}.odb")
+print(f"eco: saved {build}/{out}.odb", flush=True)

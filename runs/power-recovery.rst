@@ -1,0 +1,208 @@
+Power recovery at the hold fix
+##############################
+
+This record measures release 1.1's block before any change, derives the targets of the next release from it, and keeps every trial of the hold repair with its figures.
+
+Release 1.1's block, measured
+=============================
+
+Every figure in this section is read from the block that run signoff-1fe3053 built at 1fe3053 (``build/eco/6_final.odb``, the sign-off block of release 1.1) and from that run's sign-off output.
+
+Cells
+-----
+
+``scripts/count_cells.tcl`` with ``ETU_COUNT_DB`` on that block (run measure-1fe3053):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - placed cells (taps, fill, decap and macros excluded)
+     - 86,931
+   * - hold-fix buffers, all of them ``BUFx2_ASAP7_75t_R``
+     - 7,647
+   * - of which on paths into macro inputs
+     - 5,211
+   * - of which on paths that reach only scan inputs
+     - 769
+   * - of which on paths to other flop inputs
+     - 1,667
+   * - clock buffers and dummy loads of the tree
+     - 1,622 and 1,212
+
+The specification's cell table gives 7,641 (5,211, 764 and 1,666) from an earlier routed block (run eco-1e6c93d); release 1.1's block has 7,647.
+By stage in release 1.1's build: 7,353 at the repair after the clock tree (2,828 endpoints below its 10 ps margin on placement estimates), 247 after global route, 16 and 31 in the two routed ECOs.
+
+Power at TT
+-----------
+
+``scripts/power_classes.py`` on the power table of run signoff-1fe3053 (the signoff command's power check at TT with the workload activity of its gate-level simulation; 297,864 pins, none without activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - macros, Liberty
+     - 18
+     - 48.599
+     - 0.301
+     - 2.320
+     - 51.220
+   * - macros, fixed power of the configuration (3.0 or 1.5 mW a macro)
+     - 
+     - 
+     - 
+     - 
+     - 45.000
+   * - clock tree
+     - 2,834
+     - 9.358
+     - 6.391
+     - 0.006
+     - 15.755
+   * - hold-fix buffers
+     - 7,647
+     - 0.814
+     - 0.725
+     - 0.001
+     - 1.539
+   * - flops
+     - 12,478
+     - 16.935
+     - 1.844
+     - 0.032
+     - 18.811
+   * - other logic
+     - 63,972
+     - 6.957
+     - 11.570
+     - 0.128
+     - 18.655
+   * - total
+     - 
+     - 
+     - 
+     - 
+     - 150.980
+
+A hold-fix buffer's row holds its own internal power and the switching power of the net that it drives; the net that feeds it is counted at its driver.
+
+Hold slack by endpoint class
+----------------------------
+
+``scripts/hold_classes.tcl`` at each corner, one corner a session (runs measure-1fe3053): with the routed parasitics (``build/eco/6_final.spef``), with placement estimates, and with placement estimates after every hold-fix buffer is taken out and its loads joined to its input net.
+The constraints are ``constraints/etu_func.sdc`` with ``scan_en`` and ``test_mode`` freed, as the flow's hold repair sees the block, so scan shift paths count too.
+Endpoints: 1,812 macro inputs, 12,478 scan inputs, 12,472 other flop inputs and 600 output ports with a hold check.
+The output ports never fail (worst +39.5 ps at FF without the buffers), and the ``SE`` pins have no hold check there.
+
+.. list-table:: Worst hold slack (ps) with the buffers, routed parasitics
+   :header-rows: 1
+
+   * - Class
+     - SS
+     - TT
+     - FF
+   * - macro inputs
+     - +69.5
+     - +32.0
+     - +7.3
+   * - scan inputs
+     - +25.6
+     - +14.7
+     - +6.9
+   * - other flop inputs
+     - +29.2
+     - +17.9
+     - +9.5
+
+.. list-table:: Without the hold-fix buffers, placement estimates: endpoints below 0, their total negative slack (ps) and the worst slack (ps)
+   :header-rows: 1
+
+   * - Class
+     - SS
+     - TT
+     - FF
+   * - macro inputs
+     - 231, -1,320.3, -22.9
+     - 1,126, -13,991.4, -36.6
+     - 1,394, -31,193.7, -45.0
+   * - scan inputs
+     - 6, -78.7, -39.6
+     - 11, -59.1, -30.0
+     - 74, -228.7, -28.2
+   * - other flop inputs
+     - 430, -10,772.7, -64.1
+     - 465, -9,105.3, -47.7
+     - 525, -9,860.6, -41.0
+
+With the buffers in, the placement estimate reads within 2.5 ps of the routed parasitics at every class and corner (SS +67.6, +25.4, +30.8; TT +31.9, +15.8, +19.2; FF +8.6, +9.4, +9.9), so the estimate is close enough to size the need.
+
+What the reports say about each cause
+-------------------------------------
+
+* The don't-use pattern: ``flow/settings.tcl`` bars ``*xp*_ASAP7*``, so the kit's ``HB1xp67`` to ``HB4xp67`` were never offered, and every one of the 7,647 buffers is ``BUFx2_ASAP7_75t_R`` (confirmed).
+* The margins: the repair after the clock tree fixed 2,828 endpoints to +10 ps on placement estimates. Without any buffer, 1,993 endpoints fail at FF on the final placement's estimates (667 at SS), against the 2,828 that the 10 ps margin took in, and trial hbB below repairs 2,006 endpoints after the tree with no margin (confirmed). The estimates also moved the other way between stages (hold WNS +9.0 ps after the tree's repair, -13.1 ps at global route), so the margin did not cover the error either.
+* The macros: every fakeram view asks 50 ps of hold at every corner (its Liberty, ``hold_rising`` 0.050 ns in all four table entries), and the macro clock pins hang on leaf nets like the registers. The macro inputs hold the largest share of the need: 1,394 endpoints and -31.2 ns at FF (confirmed). The clock plan was not changed (see the trials).
+* The scan-only buffers: only 74 scan inputs fail without the buffers at FF (-228.7 ps in all, worst -28.2 ps), so chain order across clock leaves accounts for few of the 769; most were bought by the margin on endpoints between 0 and +10 ps (refuted as the main cause).
+
+Targets derived
+---------------
+
+* Hold-fix cells: at most 3,800, half of release 1.1's 7,647 rounded down, with hold met at SS, TT and FF.
+* Power at TT on the workload: below 151.0 mW by at least half of the hold-fix buffers' 1.539 mW, so 150.21 mW or less.
+* Placed cells: fewer than 86,931.
+* Every other figure as in release 1.1, setup at SS aimed at +3.2 ps or more.
+
+Trials of the hold repair
+=========================
+
+Each trial copies the flow scripts of the working tree, starts from release 1.1's placement (``3_place.odb`` of the working build, byte for byte the release run's) and runs the clock tree stage and the global route stage, five threads each, three side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold repair
+     - Endpoints repaired after the tree
+     - Buffers after the tree
+     - Setup WNS after the tree (ps)
+     - Buffers added at global route
+     - Setup and hold WNS after global route (ps)
+   * - release 1.1 (build of signoff-1fe3053)
+     - ``BUFx2`` only, margins 10 and 10 ps
+     - 2,828
+     - 7,353
+     - +7.4
+     - 247
+     - -31.5, +9.8
+   * - hbA
+     - hold buffers allowed, margins 10 and 10 ps
+     - 2,828
+     - 2,926
+     - +11.0
+     - 203
+     - +4.4, +8.8
+   * - hbB
+     - hold buffers allowed, margins 0 and 0 ps
+     - 2,006
+     - 1,980
+     - +11.0
+     - 89
+     - +8.6, 0.0
+   * - hbD
+     - hold buffers allowed, none after the tree, 10 ps at global route
+     - 0
+     - 0
+     - +11.0
+     - stopped in the repair (2,921 endpoints)
+     - not reached
+
+After global route hbA holds 3,122 ``HB4xp67_ASAP7_75t_R`` and 7 ``BUFx2_ASAP7_75t_R`` by the name that the repair gives (hold*), hbB 2,069 in all.
+The repair takes ``HB4xp67_ASAP7_75t_R`` in every trial: the resizer offers only the least leaky threshold flavour for hold and picks the buffer with the most delay for its area.
+hbB's settings are committed (d4f6fae), with the margin derivations in ``flow/closure.tcl``; its clock tree database is byte for byte the one that the committed scripts build (MD5 f9fe2ad6...).

@@ -5,7 +5,6 @@ NUM_CORES ?= 8
 SIGNOFF := signoff run signoff/etu.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 include flow/flow.mk
-include eco/eco.mk
 include flow/views.mk
 include tb/tb.mk
 include model/model.mk
@@ -26,7 +25,7 @@ ci:
 
 # Clear MAKEFLAGS for signoff, which builds the bench with a make and job count of its own
 ci-function:
-	signoff validate signoff/etu_eco.toml
+	signoff validate signoff/etu.toml
 	MAKEFLAGS= $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 
 # check-floorplan, one session a mode
@@ -40,32 +39,21 @@ ci-early: place
 lint:
 	verilator --lint-only -Wall --top-module etu $(ETU_RTL) tb/models/*.sv
 
-# Whole sign-off: release 1.0's block to GDS, its clock-layer ECO, the ECO's hand-off views, the signoff command
-# on the ECO's configuration and the project's own checks on the ECO's block. Every part runs, and the target
-# fails if any part fails.
-ECO_SIGNOFF := signoff run signoff/etu_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
-ECO_CHECK_VARS := FLOW_DIR=$(FLOW_DIR) LAYOUT_DB=$(ECO_DIR)/6_final.odb SCAN_ODB=$(ECO_DIR)/6_final.odb
-
-# The signoff command reads none of the views, so it runs beside the views and the own checks, which read the
-# views' SPEF; its output goes to build/signoff/etu_eco.log and is printed when it ends.
+# Whole sign-off: the block to GDS (its trunks routed first and held, stages 5_2 to 5_4), its hand-off views,
+# the signoff command and the project's own checks on that block. Every part runs, and the target fails if any
+# part fails. The signoff command reads none of the views, so it runs beside the views and the own checks,
+# which read the views' SPEF; its output goes to build/signoff/etu.log and is printed when it ends.
 signoff:
 	@status=0; \
-	$(MAKE) eco-gds || exit 1; \
+	$(MAKE) gds || exit 1; \
 	mkdir -p build/signoff; \
-	$(ECO_SIGNOFF) --out build/signoff/etu_eco > build/signoff/etu_eco.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) handoff VIEW_DIR=$(ECO_DIR) || status=1; \
+	$(SIGNOFF) --out build/signoff/etu > build/signoff/etu.log 2>&1 & signoff_pid=$$!; \
+	$(MAKE) handoff || status=1; \
 	for target in $(OWN_CHECKS); do \
-	  $(MAKE) $$target $(ECO_CHECK_VARS) || { echo "own check failed: $$target"; status=1; }; \
+	  $(MAKE) $$target || { echo "own check failed: $$target"; status=1; }; \
 	done; \
 	cp $(CHECK_DIR)/clock_layers.txt $(HANDOFF_DIR)/clock_layers.txt || status=1; \
 	cp $(CHECK_DIR)/logs/layout.log $(HANDOFF_DIR)/layout_checks.txt || status=1; \
 	wait $$signoff_pid || { echo "signoff run failed"; status=1; }; \
-	cat build/signoff/etu_eco.log; \
-	exit $$status
-
-# Sign-off of release 1.0's block alone, as its records give it
-signoff-1.0:
-	@status=0; \
-	$(MAKE) gds || exit 1; \
-	$(SIGNOFF) --out build/signoff/etu || status=1; \
+	cat build/signoff/etu.log; \
 	exit $$status

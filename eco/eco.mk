@@ -8,7 +8,6 @@
 ECO_DIR ?= build/eco
 ECO_START := $(FLOW_DIR)/6_final.odb
 ECO_RUN = $(LOGGED) 'env ETU_BUILD=$(ECO_DIR) $(1) 2>&1 | tee $(ECO_DIR)/logs/$(2).log'
-ECO_PYTHON := openroad -python -no_init -threads $(NUM_CORES)
 ECO_COMMON := eco/eco_lib.py flow/lib.tcl flow/kit.tcl flow/settings.tcl flow/trunks.tcl
 
 TRUNK_INPUTS := $(ECO_START) eco/trunk_route.py $(ECO_COMMON)

@@ -23,6 +23,11 @@ nets = [net for net in block.getNets() if not net.isSpecial()]
 trunk_nets = [net for net in nets if net.getName() in trunks]
 others = [net for net in nets if net.getName() not in trunks]
 
+# The route holds the trunks and routes none of them, so every trunk must have its wire already
+bare = [net.getName() for net in trunk_nets if net.getWire() is None]
+if bare:
+    raise SystemExit(f"eco: {len(bare)} trunks have no wire, {bare[0]} first")
+
 # Index the trunk shapes, each grown by its layer's minimum spacing
 cell = 2000
 grid = collections.defaultdict(list)

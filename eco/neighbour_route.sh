@@ -12,7 +12,8 @@ set -o pipefail
 stage=$1
 dir=${ETU_BUILD:?}
 list=$dir/$stage.unroute
-known=eco/$stage.unroute
+# A flow stage names its own list of known pins in ETU_KNOWN_UNROUTE
+known=${ETU_KNOWN_UNROUTE:-eco/$stage.unroute}
 mkdir -p "$dir/logs"
 if [ "$2" != "--resume" ]; then
   if [ -f "$known" ]; then

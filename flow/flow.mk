@@ -14,6 +14,7 @@ export ETU_SDC := constraints/etu_func.sdc
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+ECO_PYTHON := openroad -python -no_init -threads $(NUM_CORES)
 LOGGED := bash -o pipefail -c
 
 FLOW_COMMON := flow/settings.tcl flow/kit.tcl flow/lib.tcl flow/setup.tcl flow/report.tcl
@@ -23,9 +24,14 @@ PLACE_INPUTS := $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/stitch.tcl flow/
 GROUTE_INPUTS := $(FLOW_DIR)/3_place.odb flow/groute.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/clock_route.tcl flow/route.tcl flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-DRT_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/droute.tcl flow/closure.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/5_3_eco.unroute flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/trunks.tcl flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+# The trunks are routed first and alone, fenced below M5 but for a window at each pin, and every later route
+# holds them (eco/: the scripts of release 1.1's clock-layer ECO, run here as flow stages)
+TRUNK_SCRIPTS := eco/eco_lib.py flow/trunks.tcl
+HELD_ROUTE := eco/neighbour_route.py eco/neighbour_route.sh $(TRUNK_SCRIPTS)
+TRUNKS_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/pin_access.tcl eco/trunk_route.py eco/trunk_repair.py eco/trunk_repair.sh $(TRUNK_SCRIPTS) $(FLOW_COMMON)
+DRT_INPUTS := $(FLOW_DIR)/5_2_trunks.odb $(HELD_ROUTE) flow/closure.tcl $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(HELD_ROUTE) flow/5_3_eco.unroute flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl $(HELD_ROUTE) eco/clear.py eco/clear.sh flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/5_4_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 
 # GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
@@ -45,13 +51,14 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place groute cts route final gds check-floorplan flow-clean flow-force
+.PHONY: synth floorplan place groute cts trunks route final gds check-floorplan flow-clean flow-force
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 groute: $(FLOW_DIR)/4_groute.odb
 cts: $(FLOW_DIR)/4_cts.odb
+trunks: $(FLOW_DIR)/5_2_trunks.odb
 route: $(FLOW_DIR)/5_2_route.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
@@ -80,7 +87,10 @@ $(FLOW_DIR)/4_cts.key: flow-force $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/5_1_grt.key: flow-force $(FLOW_DIR)/4_cts.odb
 	$(call write_key,$(GRT_INPUTS))
 
-$(FLOW_DIR)/5_2_route.key: flow-force $(FLOW_DIR)/5_1_grt.odb
+$(FLOW_DIR)/5_2_trunks.key: flow-force $(FLOW_DIR)/5_1_grt.odb
+	$(call write_key,$(TRUNKS_INPUTS))
+
+$(FLOW_DIR)/5_2_route.key: flow-force $(FLOW_DIR)/5_2_trunks.odb
 	$(call write_key,$(DRT_INPUTS))
 
 $(FLOW_DIR)/5_3_eco.key: flow-force $(FLOW_DIR)/5_2_route.odb
@@ -126,23 +136,35 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.key
 	$(LOGGED) '$(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_grt.log'
 	@test $@ -nt $<
 
+# Pin access with every net a normal net, then the trunks alone, then the trunks that left wire past the reach
+$(FLOW_DIR)/5_2_trunks.odb: $(FLOW_DIR)/5_2_trunks.key
+	@mkdir -p $(FLOW_DIR)/logs
+	$(LOGGED) 'ETU_ACCESS_IN=5_1_grt ETU_ACCESS_OUT=5_2_access $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_access.log'
+	$(LOGGED) 'ETU_ECO_START=$(FLOW_DIR)/5_2_access.odb ETU_TRUNK_OUT=5_2_trunk_route $(ECO_PYTHON) eco/trunk_route.py 2>&1 | tee $(FLOW_DIR)/logs/5_2_trunk_route.log'
+	ETU_TRUNK_FIRST=5_2_trunk_route ETU_TRUNK_OUT=5_2_trunks eco/trunk_repair.sh
+	@test $@ -nt $<
+
+# Every other net, the trunks held
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.key
 	@mkdir -p $(FLOW_DIR)/logs
-	$(LOGGED) '$(OPENROAD) flow/droute.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_2_route.log'
+	ETU_ECO_IN=5_2_trunks eco/neighbour_route.sh 5_2_route
 	@test $@ -nt $<
 
 $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) '$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log'
-	flow/eco_route.sh 5_3_eco
+	ETU_ECO_IN=5_3_eco_placed ETU_KNOWN_UNROUTE=flow/5_3_eco.unroute eco/neighbour_route.sh 5_3_eco
 	@test $@ -nt $<
 
+# The last ECO, then the router's check of the whole block and a route of any net too close to a trunk by the
+# end-of-line and corner rules, with a keep-out around the trunk (eco/clear.sh)
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) 'ETU_EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/last_eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log'
-	flow/eco_route.sh 5_4_eco
+	ETU_ECO_IN=5_4_eco_placed eco/neighbour_route.sh 5_4_held
+	ETU_CLEAR_FIRST=5_4_held ETU_CLEAR_RESULT=5_4_eco eco/clear.sh
 	@test $@ -nt $<
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.key

@@ -15,12 +15,20 @@ foreach lef [lef_files] {
 }
 read_db [stage_db $stage_in]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-pin_access -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end]
+pin_access
 
-# Every signal pin of a placed cell must have an access point now
+# Every connected signal pin of a standard cell must have an access point now.
+# Macro pins are not counted: the router keeps no preferred access point on a macro's pin in the database
+# (none on any macro pin of release 1.1's routed block either), and finds its access again in each route.
 set missing 0
+set macro_pins 0
 foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE" && ![[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macro_pins [llength [$inst getITerms]]
+    continue
+  }
+  if {[$master getType] ne "CORE"} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -36,7 +44,7 @@ foreach inst [[block] getInsts] {
   }
 }
 if {$missing} {
-  error "pin_access: $missing connected pins without an access point"
+  error "pin_access: $missing connected pins of standard cells without an access point"
 }
-puts "pin_access: every connected pin has an access point"
+puts "pin_access: every connected pin of a standard cell has an access point ($macro_pins macro pins not counted)"
 save_stage $stage_out

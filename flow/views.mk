@@ -2,8 +2,8 @@
 
 HANDOFF_DIR ?= build/handoff
 
-# The block handed off is the clock-layer ECO's
-VIEW_DIR ?= $(ECO_DIR)
+# The block handed off is the flow's
+VIEW_DIR ?= $(FLOW_DIR)
 VIEWS := etu.gds etu.lef etu.v etu.spef etu_func.sdc etu_shift.sdc etu_ss.lib etu_tt.lib etu_ff.lib \
          etu_shift_ss.lib etu_shift_ff.lib
 VIEW_INPUTS := $(VIEW_DIR)/6_final.odb $(VIEW_DIR)/6_final.gds flow/views.tcl flow/timing_model.tcl flow/views.mk \

@@ -28,10 +28,14 @@ GRT_INPUTS := $(FLOW_DIR)/4_cts.odb flow/clock_route.tcl flow/route.tcl flow/tru
 # holds them (eco/: the scripts of release 1.1's clock-layer ECO, run here as flow stages)
 TRUNK_SCRIPTS := eco/eco_lib.py flow/trunks.tcl
 HELD_ROUTE := eco/neighbour_route.py eco/neighbour_route.sh $(TRUNK_SCRIPTS)
+# A held route reads its pin access points from the database (detailed_route -no_pin_access), because the router
+# crashed computing them with the trunks held as special nets; each ECO's new cells get theirs in a session of
+# their own first (flow/pin_access.tcl), without which the router aborted in its guide processing (run hold-1e39dd2)
+ECO_ROUTE := flow/pin_access.tcl $(HELD_ROUTE)
 TRUNKS_INPUTS := $(FLOW_DIR)/5_1_grt.odb flow/pin_access.tcl eco/trunk_route.py eco/trunk_repair.py eco/trunk_repair.sh $(TRUNK_SCRIPTS) $(FLOW_COMMON)
 DRT_INPUTS := $(FLOW_DIR)/5_2_trunks.odb $(HELD_ROUTE) flow/closure.tcl $(FLOW_COMMON)
-ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(HELD_ROUTE) flow/5_3_eco.unroute flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
-LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl $(HELD_ROUTE) eco/clear.py eco/clear.sh flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/5_2_route.odb flow/extract.tcl flow/eco.tcl $(ECO_ROUTE) flow/5_3_eco.unroute flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
+LAST_ECO_INPUTS := $(FLOW_DIR)/5_3_eco.odb flow/extract_stage.tcl flow/last_eco.tcl $(ECO_ROUTE) eco/clear.py eco/clear.sh flow/closure.tcl $(ETU_SDC) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/5_4_eco.odb flow/final.tcl flow/closure.tcl flow/flow.mk $(ETU_SDC) $(FLOW_COMMON)
 
 # GDS streaming by the platform's layer setup and cell layouts; the fakeram macros have no layout
@@ -154,7 +158,8 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) '$(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_eco.log'
-	ETU_ECO_IN=5_3_eco_placed ETU_KNOWN_UNROUTE=flow/5_3_eco.unroute eco/neighbour_route.sh 5_3_eco
+	$(LOGGED) 'ETU_ACCESS_IN=5_3_eco_placed ETU_ACCESS_OUT=5_3_eco_access $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_3_access.log'
+	ETU_ECO_IN=5_3_eco_access ETU_KNOWN_UNROUTE=flow/5_3_eco.unroute eco/neighbour_route.sh 5_3_eco
 	@test $@ -nt $<
 
 # The last ECO, then the router's check of the whole block and a route of any net too close to a trunk by the
@@ -163,7 +168,8 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.key
 	@mkdir -p $(FLOW_DIR)/logs
 	$(LOGGED) 'ETU_EXTRACT_STAGE=5_3_eco $(OPENROAD) flow/extract_stage.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_extract.log'
 	$(LOGGED) '$(OPENROAD) flow/last_eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_eco.log'
-	ETU_ECO_IN=5_4_eco_placed eco/neighbour_route.sh 5_4_held
+	$(LOGGED) 'ETU_ACCESS_IN=5_4_eco_placed ETU_ACCESS_OUT=5_4_eco_access $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_4_access.log'
+	ETU_ECO_IN=5_4_eco_access eco/neighbour_route.sh 5_4_held
 	ETU_CLEAR_FIRST=5_4_held ETU_CLEAR_RESULT=5_4_eco eco/clear.sh
 	@test $@ -nt $<
 

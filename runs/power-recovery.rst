@@ -206,3 +206,19 @@ Each trial copies the flow scripts of the working tree, starts from release 1.1'
 After global route hbA holds 3,122 ``HB4xp67_ASAP7_75t_R`` and 7 ``BUFx2_ASAP7_75t_R`` by the name that the repair gives (hold*), hbB 2,069 in all.
 The repair takes ``HB4xp67_ASAP7_75t_R`` in every trial: the resizer offers only the least leaky threshold flavour for hold and picks the buffer with the most delay for its area.
 hbB's settings are committed (d4f6fae), with the margin derivations in ``flow/closure.tcl``; its clock tree database is byte for byte the one that the committed scripts build (MD5 f9fe2ad6...).
+
+The trunks routed by the flow
+=============================
+
+From the repaired clock tree on, the flow routes the trunks before any other net and holds them in every later route (commit 1e39dd2), so that the block needs no clock-layer ECO after the flow.
+Stage ``5_2_trunks`` computes the pin access points with every net a normal net (``flow/pin_access.tcl``), routes the 181 trunks alone with M2 to M4 fenced but for a window at each of their 1,881 pins (``eco/trunk_route.py``), and routes again, a session a round, each trunk left with a marker or with wire past the reach (``eco/trunk_repair.sh``).
+Stage ``5_2_route`` routes every other net with the trunk shapes held as obstructions (``eco/neighbour_route.sh``), and so do the routes of both ECOs; the last ECO ends with the router's check of the whole block and a route, with the keep-out, of every net that it finds too close to a trunk (``eco/clear.sh``).
+
+Run trunks-7a06a8f (the scripts of 7a06a8f, with ``flow/pin_access.tcl`` as committed in 1e39dd2, on the global route of trial hbB, 15 threads):
+
+* pin access: 1:32; every connected pin of a standard cell has an access point; the 3,698 macro pins have none in the database, as on release 1.1's routed block (3,662 pins without one there);
+* the trunks alone: 26 minutes, 21.6 GB seen during its second pass; 226 markers after the first pass (its last count is in the lost log);
+* trunk rounds: round 1 routed 4 trunks again, round 2 two of them with windows 24 nm inside the reach, round 3 found none left; 4 minutes;
+* ``scripts/check_layout.tcl`` on ``5_2_trunks.odb``: 0.0 um of trunk wire off M5 and M6 past the reach on the 181 trunks; the check fails there only because the 1,443 leaf nets have no wire yet.
+
+In that run the first route and the first round both wrote ``5_2_trunks_1``, so the first route's log was lost after its summary lines had been read; 1e39dd2 names the first route ``5_2_trunk_route``.

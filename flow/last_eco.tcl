@@ -77,6 +77,11 @@ proc buffer_slew_violators {cell reach_um} {
         incr sum_x $x; incr sum_y $y
       }
     }
+    # A miss at the driver's own pin has no failing load to take; repair_design then sizes or buffers the net
+    if {[llength $loads] == 0} {
+      puts "eco: no load of $net_name within reach of its failing pins, left to repair_design"
+      continue
+    }
     set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
     set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
     insert_buffer -buffer_cell $cell -net [get_nets [list $net_name]] -load_pins $loads \

@@ -16,7 +16,7 @@ OWN_CHECKS := check-layout scan-sim xsim
 
 CI_MODES := func shift
 
-.PHONY: ci ci-function ci-early $(CI_MODES:%=ci-floorplan-%) lint signoff signoff-1.0
+.PHONY: ci ci-function ci-early $(CI_MODES:%=ci-floorplan-%) lint signoff
 
 # Checks of every landing. The function checks need only the sources, so they run beside the flow,
 # and the floorplan check of each mode runs beside the early sign-off once placement is done.

@@ -22,7 +22,8 @@ set eco_slew_margin 10
 # Port buffer for an input port that the scan stitching left driving its sinks directly
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
-# Inputs whose net reaches anything but a single buffer get one, at the port's edge of the core
+# Inputs whose net reaches anything but a single buffer get one, at the port's edge of the core; a hold buffer
+# (HB) counts as a buffer, since with the hold buffers allowed one is often the only load of a link or fabric input
 proc buffer_bare_inputs {cell} {
   set core [[block] getCoreArea]
   set count 0
@@ -33,7 +34,7 @@ proc buffer_bare_inputs {cell} {
     }
     set iterms [$net getITerms]
     if {[llength $iterms] == 0 || ([llength $iterms] == 1
-        && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
+        && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]])} {
       continue
     }
     set box [$bterm getBBox]
@@ -124,5 +125,5 @@ global_route -end_incremental -congestion_report_file $report_dir/5_3_congestion
 # Stop if a rerouted trunk left the clock layers
 check_trunk_guides [clock_trunk_nets]
 
-# The changed nets are routed in a session of its own (flow/eco_route.sh)
+# The changed nets are routed in a session of its own, with the trunks held (eco/neighbour_route.sh)
 save_stage 5_3_eco_placed

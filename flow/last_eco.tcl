@@ -161,5 +161,5 @@ puts "eco: [dict size $touched] nets touched, $unrouted unrouted, [llength [dict
 global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
 check_trunk_guides [clock_trunk_nets]
 
-# The changed nets are routed in a session of its own (flow/eco_route.sh)
+# The changed nets are routed in a session of its own, with the trunks held (eco/neighbour_route.sh)
 save_stage 5_4_eco_placed

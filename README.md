@@ -10,16 +10,30 @@ This is **release 1.1** of etu, and the block is **signed off**.
 `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release` built it at commit 1fe3053 in a fresh clone with an empty build folder and the locked limits beside it (run signoff-1fe3053, `runs/release-1.1.rst`): release 1.0's block, then the clock-layer ECO on it, the hand-off views of the ECO's block, `signoff run signoff/etu_eco.toml --release` and the own checks.
 It ended with `SIGNOFF PASS etu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, and every own check passed, the clock-layer check with 0.0 um of trunk wire off M5 and M6 past the reach of a pin's via stack, against 327.1 um on release 1.0.
 `make handoff-trial` on the views of that run read every view, and every model reads the routed netlist's worst slack in each port group, corner and mode (run handoff-1fe3053).
+Release 1.1 builds from its own commit: `git checkout 1fe3053`, link `build/` to an empty folder, and run the command above; the records of the release are at fed285a.
 
-Release 1.1 is a metal-only ECO on release 1.0's routed database (`eco/`, `make eco`).
+Release 1.1 is a metal-only ECO on release 1.0's routed database (`eco/` at 1fe3053, `make eco` there).
 It routes the 181 clock trunks again on M5 and M6 with a fence of obstructions that leaves M2 to M4 open only within reach of the trunk pins, routes the nets beside the new trunks around them, and then moves the neighbours that the router's own check, with every net a normal net, finds too close to a trunk, with a keep-out around the trunk shapes there (stage `7_4_clear`, `runs/trunks.rst`).
-The `[frozen]` table of its sign-off configuration (`signoff/etu_eco.toml`) found no change in netlist, placement, base layers, pins or outline against release 1.0's database.
-The RTL, the netlist, the placement, the clock tree and the scripts that build release 1.0 are unchanged, so `make gds` still builds release 1.0's block and `make signoff-1.0` signs it off alone; release 1.0's own figures stay in `runs/release-1.0.rst`.
+The `[frozen]` table of its sign-off configuration (`signoff/etu_eco.toml` at 1fe3053) found no change in netlist, placement, base layers, pins or outline against release 1.0's database.
 Against release 1.0 the ECO's block has 0.4 ps less setup slack at SS and 1.1 ps less hold slack at FF, both met, and 0.7 ps more hold slack at TT; the hold slack at the link, fabric and scan inputs is 2.1 to 5.4 ps smaller, so the integration guide's figures are read again from this release's views (`doc/integration.rst`).
 
 ![Clock trunks of release 1.1, made by eco/trunk_picture.py from the ECO's trunk stage (run eco-9e26f87; the later stages leave the trunk wires unchanged): M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-eco.png)
 
 `runs/etu-trunks-1.0.png` shows release 1.0's trunks in the same way.
+
+## Next release: hold recovery, and the trunks routed by the flow
+
+The main branch carries the flow of the next release, which is not made yet; release 1.1 above stays the release.
+`runs/power-recovery.rst` measures release 1.1's block first (cells, power at TT by class, hold slack by endpoint class with and without the hold-fix buffers) and derives the targets: at most 3,800 hold-fix cells, power at TT of 150.21 mW or less (151.0 mW less half of the hold-fix buffers' 1.539 mW), fewer than 86,931 placed cells, every other target as in release 1.1, and `make signoff` from an empty build folder within 5 hours.
+
+Changes on main against release 1.1:
+
+* Hold repair may use the kit's hold buffers `HB1xp67` to `HB4xp67`, which the synthesis don't-use pattern `*xp*` bars; the repair takes `HB4xp67_ASAP7_75t_R`. Synthesis, floorplan and placement are unchanged, byte for byte.
+* Hold margins are 0 ps after the clock tree and after global route and 2 ps in the routed ECOs, each with its derivation from release 1.1's stage reports in `flow/closure.tcl` (they were 10, 10, 5 and 8 ps).
+* The flow routes the 181 clock trunks first and alone, fenced below M5 but for a window at each pin (stage `5_2_trunks`, the scripts of release 1.1's ECO in `eco/` run as flow stages), and every later route holds them; the last ECO ends with the router's check of the whole block and a route of any net too close to a trunk with the keep-out (`eco/clear.sh`). So no clock-layer ECO follows, and `make signoff` signs off the flow's own block with `signoff/etu.toml`.
+* The clock plan is unchanged: the tree is built as in release 1.1 and the macros hang on its leaf nets.
+
+{{CANDIDATE}}
 
 ## Targets and results
 
@@ -68,8 +82,8 @@ Closed:
 * The specification, interface, unit ports and review table, with the two Murphi protocol models (`make model`).
 * The full-size RTL at depth 32, frozen, with every bench run passing, the four locked goals met, full line and branch coverage, and both mutant bars met.
 * Constraints for modes `func` and `shift`, read again after the clock tree so that port budgets count from the mean clock arrival.
-* The flow from RTL to release 1.0's GDS (`make gds`): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, detailed route with no violation, two routed ECOs (port buffers for the scan inputs, slew, setup and hold repair on extracted parasitics, then the last slew nets split and margins of 10 and 8 ps), fill and streaming. Each routed ECO routes in a session of its own, and a route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`flow/eco_route.sh`); `flow/5_3_eco.unroute` lists the pin on which the first ECO's route stopped, so that a rebuild unroutes its net from the start.
-* The clock-layer ECO of release 1.1 (`make eco-gds`, `eco/`): the trunks routed again within reach of their pins (`7_1_trunks`, `7_2_trunks`), the neighbours routed around them (`7_3_route`), the neighbours that the router's check finds too close to a trunk moved clear (`7_4_clear`, with `eco/7_4_clear_1.unroute` for the pin on which its route stopped once), then the final database and GDS. Run signoff-1fe3053 built it from release 1.0's database with every route in its first attempt.
+* The flow of release 1.1 from RTL to release 1.0's GDS, then the clock-layer ECO (`make signoff` at 1fe3053): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, detailed route with no violation, two routed ECOs, fill and streaming, then the ECO's stages `7_1_trunks` to `7_4_clear`. Run signoff-1fe3053 built it with every route in its first attempt.
+* The flow on main (not yet released): the same stages to global route with the hold repair changed, then `5_2_trunks` (pin access, the trunks alone within their pins' windows, trunk rounds), `5_2_route` (every other net, the trunks held), the two routed ECOs with the trunks held (pin access for the ECO's new cells first, `flow/pin_access.tcl`), and the router's check with the keep-out route at the end of the last ECO. A held route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`eco/neighbour_route.sh`); `flow/5_3_eco.unroute` lists the pins on which the first ECO's route has stopped, so that a rebuild unroutes their nets from the start.
 * The hand-off views of the ECO's block (`make handoff`, described in `doc/integration.rst`): GDS, abstract, netlist, SPEF, SDC of each mode, a timing model for each corner in mode `func` and for SS and FF in mode `shift`, each model written in a session of its own, and a trial of them as the top reads them (`make handoff-trial`, run handoff-1fe3053 in `runs/handoff.rst`), in which every model reads the routed netlist's worst slack in every port group, corner and mode; the trial fails a model more than 2 ps above the netlist. `doc/integration.rst` is the guide for the top: pins by edge and layer, the supply straps and the block's share of the IR-drop budget, the clocks' insertion delays and the input hold requirements at each corner (read from this release's views by `scripts/integration_figures.py`), resets, link start-up and the scan chains.
 * Timing, slew and every other `signoff` check in both modes at SS, TT and FF, with the `[frozen]` table, the lock and the record (`SIGNOFF PASS etu_eco` with the release bars in run signoff-1fe3053, from an empty build folder at one commit).
 * The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target, all passing on the block of release 1.1, the clock-layer rule included.
@@ -106,8 +120,8 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 
 `bash .ci/run` runs `make ci`, which runs, side by side where they don't depend on each other, `signoff run signoff/etu.toml --only lock,design,bench,mutants,coverage`, the flow through placement, the floorplan and scan check (`scripts/check_floorplan.tcl`) in both modes, and `signoff run --early` on the placed database.
 
-`make signoff` builds release 1.0's block to GDS, then the clock-layer ECO (`make eco-gds`), then runs the whole `signoff run signoff/etu_eco.toml` (output in `build/signoff/etu_eco.log`) beside the hand-off views of the ECO's block and `make check-layout`, `make scan-sim` and `make xsim` on it, and fails if any part fails; `make signoff-1.0` runs `signoff run signoff/etu.toml` on release 1.0's block.
-Release 1.1's `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release` from an empty build folder (run signoff-1fe3053) took 5:30:23 with a peak of 36.6 GB in one process: 2:55:39 for the flow to release 1.0's final database, 2:00:10 for the clock-layer ECO and 34:34 for the views, the signoff command and the own checks side by side; the stage times are in `runs/release-1.1.rst`.
-The detailed routes, the ECO's routes and the router's check in `7_4_clear` need 32 to 37 GB each, so run one at a time on a 47 GB machine (a check beside the neighbour route got that route killed by the kernel once, `runs/trunks.rst`).
-`signoff` refuses `--release` with `--record`, so the record rows of `runs/signoff.csv` come from a run with `SIGNOFF_ARGS=--record` (signoff-eco-7332bca) and the release run compares against them.
-Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`.
+`make signoff` on main builds the flow's block to GDS (its trunks routed first and held), then runs the whole `signoff run signoff/etu.toml` (output in `build/signoff/etu.log`) beside the hand-off views of that block and `make check-layout`, `make scan-sim` and `make xsim` on it, and fails if any part fails.
+Release 1.1's `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release` at 1fe3053 from an empty build folder (run signoff-1fe3053) took 5:30:23 with a peak of 36.6 GB in one process: 2:55:39 for the flow to release 1.0's final database, 2:00:10 for the clock-layer ECO and 34:34 for the views, the signoff command and the own checks side by side; the stage times are in `runs/release-1.1.rst`.
+The detailed routes and the router's check of the whole block need 32 to 37 GB each, so run one at a time on a 47 GB machine (a check beside a route got that route killed by the kernel once, `runs/trunks.rst`).
+`signoff` refuses `--release` with `--record`, so the record rows of `runs/signoff.csv` come from a run with `SIGNOFF_ARGS=--record` and the release run compares against them.
+Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`; `scripts/hold_classes.tcl`, `scripts/power_classes.py` and `scripts/router_markers.py` measure hold slack by endpoint class, power by class and the router check's markers (`runs/power-recovery.rst`).

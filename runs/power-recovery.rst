@@ -222,3 +222,60 @@ Run trunks-7a06a8f (the scripts of 7a06a8f, with ``flow/pin_access.tcl`` as comm
 * ``scripts/check_layout.tcl`` on ``5_2_trunks.odb``: 0.0 um of trunk wire off M5 and M6 past the reach on the 181 trunks; the check fails there only because the 1,443 leaf nets have no wire yet.
 
 In that run the first route and the first round both wrote ``5_2_trunks_1``, so the first route's log was lost after its summary lines had been read; 1e39dd2 names the first route ``5_2_trunk_route``.
+
+Candidate block: run hold-1e39dd2
+=================================
+
+``make signoff NUM_CORES=15 SIGNOFF_ARGS=--record`` in a worktree of 1e39dd2, with synthesis, floorplan and placement byte for byte release 1.1's (copied from the working build folder with their keys), the clock tree rebuilt by the committed scripts (byte for byte hbB's, MD5 f9fe2ad6...), the global route taken from trial hbB and ``5_2_trunks`` from run trunks-7a06a8f, each with the key that its committed inputs give.
+The run stopped twice and went on from the stage that stopped, after a commit each:
+
+* ``5_3_eco``: the held route aborted in the router's guide processing (signal 6 in ``GuideProcessor::coverPins``), because the ECO's new cells had no access points in the database and the held route reads them from there; e2155c8 adds a pin access session for each ECO's database (``flow/pin_access.tcl``), and the stage was built again from its extraction.
+* ``5_4_eco``: the last ECO's slew pass divided by zero on a net whose only miss was at its driver's own pin (``net14063``); 388ab13 leaves such a net to ``repair_design``, and the stage was built again from its extraction.
+
+Stages and figures (fifteen threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - What it gave
+   * - ``5_2_route``: every other net, the trunks held
+     - 52 minutes (router 50:46, peak 33.0 GB)
+     - 22,395 markers after the first pass, 0 at the end; the trunk wires unchanged
+   * - ``5_3_eco``: extraction, repair, pin access, held route
+     - 56 minutes, of which 19 in two attempts that stopped with DRT-1231 on scan-enable pins (``g_link[3].u_link_tx.slot_data[0][24]``, ``g_link[0].u_link_tx.nak_pending_seq[0]``), now listed in ``flow/5_3_eco.unroute``
+     - routed timing before the repair: setup -0.3 ps, hold -13.1 ps; 127 hold buffers for 123 endpoints; the third attempt's route 1,553, 131, 110, 7, 0 markers in 26:32 (peak 33.5 GB)
+   * - ``5_4_eco``: extraction, repair, pin access, held route
+     - 36 minutes
+     - routed timing before the repair: setup +1.6 ps, hold +2.0 ps, so no hold repair; 1 slew buffer, 22 nets touched; route 187, 1, 1, 0 markers in 27:47 (peak 33.7 GB)
+   * - ``5_4_eco``: router's check and keep-out route (``eco/clear.sh``)
+     - round 1: check 4:36, route of 77 nets 31:24 (router 30:30, peak 38.5 GB); round 2: check 5:23, route of 1 net still running when this record was written
+     - check of ``5_4_held``: 1,313 markers, 149 between a trunk and another net (M4 and M5 corner spacing and end-of-line rules, 3 on M2), 20 of one trunk alone, 92 between two other nets, 1,052 of one other net alone; round 1 unrouted the 77 other nets of those markers and routed them with 257 trunk shapes grown by the keep-out (1,143, 339, 322, 41, 3, 3, 0 markers), after which the check of ``5_4_eco_1`` found 1 marker between a trunk and another net (1,163 in all: 1,049, 20, 1, 93); round 2 routes that net (``net7351``) with 3 trunk shapes grown
+
+Timing of ``5_4_held.odb`` (before the keep-out route, which moves 77 signal nets and no cell), by ``scripts/hold_classes.tcl`` on its extraction (``flow/extract_stage.tcl``), one corner a session, with ``constraints/etu_func.sdc`` and ``scan_en`` and ``test_mode`` freed (run hold-1e39dd2-sta):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst hold at macro inputs, scan inputs, other flop inputs (ps)
+   * - SS
+     - +6.6
+     - +11.4
+     - +46.9, +11.4, +21.9
+   * - TT
+     - +133.2
+     - +6.8
+     - +21.1, +6.8, +10.3
+   * - FF
+     - +195.5
+     - +2.0
+     - +2.0, +2.0, +5.0
+
+Cells of ``5_4_held.odb`` (``scripts/count_cells.tcl``; the keep-out route changes no cell): 81,993 placed cells against 86,931, and 2,196 hold-fix buffers against 7,647 (1,490 on paths into macro inputs, 177 reaching only scan inputs, 529 to other flop inputs), all ``HB4xp67_ASAP7_75t_R`` but one ``BUFx2_ASAP7_75t_R`` that a repair resized.
+The run had not reached the final database, the views or the signoff command when this record was written, so the candidate's sign-off verdict, power at TT, skew, IR drop, DRC, scan-sim and xsim are not measured.
+
+The first ECO's port-buffer pass put 537 port buffers on the link and fabric inputs (release 1.1: 3), because it took a hold buffer as the only load of a port for no buffer; a2c1568 counts it as the port's buffer, which is not yet built.

@@ -347,6 +347,62 @@ Area is standard-cell area without taps, in um2.
      - not run
      - not read
 
+   * - measure-1fe3053
+     - fed285a (scripts of d4f6fae: count_cells, hold_classes at SS, TT and FF, power_classes) on the block and power table of signoff-1fe3053
+     - 32
+     - measurement of release 1.1's block: 7,647 hold-fix buffers, 1.539 mW of 150.980 at TT in them (``runs/power-recovery.rst``)
+     - 86,931 placed
+     - not timed
+     - not timed
+     - +6.9 (FF, routed); without the hold-fix buffers -64.1 (SS), -47.7 (TT), -45.0 (FF) on placement estimates
+     - not run
+     - not run
+     - not read
+   * - hbA, hbB, hbD
+     - working tree of d4f6fae with margins varied, from release 1.1's placement, five threads each, three side by side
+     - 32
+     - clock tree and global route: hold buffers allowed; margins 10/10 (hbA), 0/0 (hbB), none after the tree and 10 (hbD, stopped)
+     - hold buffers after global route: 3,129 (hbA), 2,069 (hbB)
+     - +4.4 (hbA), +8.6 (hbB) after global route
+     - 0 (hbA, hbB) after global route
+     - +8.8 (hbA), 0.0 (hbB) after global route
+     - not read
+     - not run
+     - not read
+   * - trunks-7a06a8f
+     - 7a06a8f (pin_access.tcl as in 1e39dd2) on hbB's global route, fifteen threads
+     - 32
+     - stage 5_2_trunks: pin access, the 181 trunks alone, three rounds, 30:51; layout check: 0.0 um of trunk wire past the reach
+     - 2,069 hold buffers
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - trunks only
+     - not read
+   * - hold-1e39dd2
+     - worktree of 1e39dd2, then e2155c8 and 388ab13 after two stops, stages before 5_2_route from hbB and trunks-7a06a8f; make signoff NUM_CORES=15 SIGNOFF_ARGS=--record
+     - 32
+     - from 5_2_route to the last ECO's keep-out route, round 2 running when recorded; not signed off
+     - 81,993 placed, 2,196 hold-fix
+     - +6.6 (own STA before the keep-out route)
+     - 0
+     - +2.0 (FF, same)
+     - 0
+     - 0 router markers after each held route; router check: 1 marker between a trunk and another net after round 1
+     - not read
+   * - hold-1e39dd2-sta
+     - scripts of the commit that records it (extract_stage.tcl, hold_classes.tcl at SS, TT and FF) on 5_4_held.odb of hold-1e39dd2
+     - 32
+     - own STA of the candidate before the keep-out route, func constraints with scan_en and test_mode freed
+     - 81,993 placed
+     - +6.6 (SS)
+     - 0
+     - +11.4 (SS), +6.8 (TT), +2.0 (FF)
+     - not run
+     - not run
+     - not read
+
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
 Its worst paths are read in ``runs/groute-trial.rst``.
@@ -366,3 +422,4 @@ Records of the runs that decided something:
 * ``runs/signoff-c1f6d8e.rst``: the whole sign-off run of the block routed with the trunks' clock route, after both routed ECOs.
 * ``runs/release-1.0.rst``: ``make signoff`` from an empty build folder at one commit, and the release run on its block.
 * ``runs/release-1.1.rst``: ``make signoff`` with the release bars from an empty build folder at the commit of release 1.1, and the hand-off trial on its views.
+* ``runs/power-recovery.rst``: release 1.1's block measured for power and hold, the targets of the next release, the hold repair trials, the flow's own trunk route and the candidate block.

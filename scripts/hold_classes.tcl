@@ -170,6 +170,9 @@ if {$unread} {
   exit 1
 }
 
+puts [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, over all paths of the constraints" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts [format "%-12s %9s %9s %12s %10s  %s" class endpoints "below 0" "TNS ps" "worst ps" "worst endpoint"]
 foreach class $classes {
   set class_worst [dict get $worst $class]

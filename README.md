@@ -33,7 +33,19 @@ Changes on main against release 1.1:
 * The flow routes the 181 clock trunks first and alone, fenced below M5 but for a window at each pin (stage `5_2_trunks`, the scripts of release 1.1's ECO in `eco/` run as flow stages), and every later route holds them; the last ECO ends with the router's check of the whole block and a route of any net too close to a trunk with the keep-out (`eco/clear.sh`). So no clock-layer ECO follows, and `make signoff` signs off the flow's own block with `signoff/etu.toml`.
 * The clock plan is unchanged: the tree is built as in release 1.1 and the macros hang on its leaf nets.
 
-{{CANDIDATE}}
+The candidate block of main's flow so far is run hold-1e39dd2 (`runs/power-recovery.rst`): stages from the clock tree on, built in a worktree of 1e39dd2 to 388ab13 from release 1.1's placement (synthesis, floorplan and placement byte for byte release 1.1's), `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` with the stages before `5_2_route` taken from trials hbB and trunks-7a06a8f. It is not a release run.
+
+| Figure | Release 1.1 (signoff-1fe3053) | Candidate (hold-1e39dd2) |
+|---|---|---|
+| Hold-fix cells | 7,647 (5,211 macro inputs, 769 scan inputs only, 1,667 other flop inputs), all `BUFx2` | 2,196 (1,490, 177, 529), all but one `HB4xp67` |
+| Placed cells | 86,931 | 81,993 |
+| Setup WNS at SS | +3.2 ps (signoff) | +6.6 ps (own STA on the block before the keep-out route, run hold-1e39dd2-sta) |
+| Hold WNS at SS, TT, FF | +25.6, +14.7, +6.9 ps (signoff) | +11.4, +6.8, +2.0 ps (same own STA) |
+| Clock-layer check | 0.0 um | 0.0 um on the trunks alone (``5_2_trunks``, run trunks-7a06a8f); the trunks are held unchanged in every later route |
+| Power at TT | 150.98 mW | not measured yet |
+| `make signoff` from an empty build folder | 5:30:23 at 15 threads | not run yet; the stage times of this run are in `runs/power-recovery.rst` |
+
+The candidate's sign-off has not run: the run reached the keep-out route at the end of the last ECO when this record was written, so power, skew, IR drop, DRC, scan-sim, xsim and the signoff verdict of main's flow are open.
 
 ## Targets and results
 
@@ -96,6 +108,8 @@ Open:
 * DRC runs on 124 of the die's 620 windows of 10 um, as in every run; the other windows need `--seed`, and 41,857 markers in 16 rules that stock blocks break too are left unjudged by the signoff command.
 * The router's own check reports markers that signoff's routing check does not count, on the ECO's block (971 of one net alone, 21 of one trunk alone, 86 between two other nets) as on release 1.0's (943, 25 and 81); none lies between a trunk and another net on the ECO's block (run eco-e12ae29, `runs/trunks.rst`).
 * Release 1.0 stays recorded as made (`runs/release-1.0.rst`) with its clock-layer miss; release 1.1 replaces it.
+* The next release (main's flow): the candidate block's sign-off, power at TT against the 150.21 mW target, the hand-off trial, the DRC draws with `--seed 1` to `--seed 4`, the router check's markers named and judged against the kit's deck, and `make signoff` from an empty build folder within 5 hours have not run. The first ECO's change for port buffers before hold buffers (a2c1568) is not built yet.
+* In main's flow the held routes read end-of-line and corner rules neither against the held trunks, so the last ECO's check found 149 markers between a trunk and another net in run hold-1e39dd2 and its keep-out route needed two rounds; holding every trunk shape grown by the keep-out in the held routes (`ETU_TRUNK_KEEP_OUT=1`, in `eco/neighbour_route.py`) has not been tried.
 
 Known weaknesses:
 
@@ -107,7 +121,7 @@ Known weaknesses:
 * The clock-layer check counts a trunk shape within 0.32 um of one of its pins as pin access, the reach of a via stack past one neighbour's track and an M5 strap pair; a stack that must pass more occupied tracks counts as a miss.
 * Mode `func` holds `scan_en` low and mode `shift` holds it high, so no view and neither mode times its switch between shift and capture.
 * The hand-off timing models of release 1.0 were optimistic by 46 to 96 ps at the `tclk` inputs. Those of release 1.1 read the routed netlist's worst slack in every port group at every corner and mode in the hand-off trial (run handoff-1fe3053 in `runs/handoff.rst`), but only with ideal clocks and the SDC's drivers and loads, only in OpenSTA, and with a second clock-to-output group per output that a timer keeping one group per arc would lose.
-* The ECO keeps the trunks off the neighbours' rules by a keep-out around the trunk shapes next to each marker, because the router reads neither end-of-line nor corner rules against a shape that it holds; a later metal ECO beside a trunk must run `7_4_clear`'s check again.
+* Release 1.1's ECO, and main's last ECO, keep the trunks off the neighbours' rules by a keep-out around the trunk shapes next to each marker, because the router reads neither end-of-line nor corner rules against a shape that it holds; a later metal ECO beside a trunk must run that check again (`eco/clear.sh`).
 * The SRAM timing rests on the fakeram macros' typical-only view, so every timing figure is an estimate.
 * The hand-off SDC times the ports against clock pins inside the block, as the block's own constraints do, and fixes its reference register from the SS session.
 

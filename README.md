@@ -41,7 +41,7 @@ The candidate block of main's flow so far is run hold-1e39dd2 (`runs/power-recov
 | Placed cells | 86,931 | 81,993 |
 | Setup WNS at SS | +3.2 ps (signoff) | +6.6 ps (own STA on the block before the keep-out route, run hold-1e39dd2-sta) |
 | Hold WNS at SS, TT, FF | +25.6, +14.7, +6.9 ps (signoff) | +11.4, +6.8, +2.0 ps (same own STA) |
-| Clock-layer check | 0.0 um | 0.0 um on the trunks alone (``5_2_trunks``, run trunks-7a06a8f); the trunks are held unchanged in every later route |
+| Clock-layer check | 0.0 um | 0.0 um on the trunks alone (`5_2_trunks`, run trunks-7a06a8f); the trunks are held unchanged in every later route |
 | Power at TT | 150.98 mW | not measured yet |
 | `make signoff` from an empty build folder | 5:30:23 at 15 threads | not run yet; the stage times of this run are in `runs/power-recovery.rst` |
 

@@ -250,8 +250,8 @@ Stages and figures (fifteen threads):
      - 36 minutes
      - routed timing before the repair: setup +1.6 ps, hold +2.0 ps, so no hold repair; 1 slew buffer, 22 nets touched; route 187, 1, 1, 0 markers in 27:47 (peak 33.7 GB)
    * - ``5_4_eco``: router's check and keep-out route (``eco/clear.sh``)
-     - round 1: check 4:36, route of 77 nets 31:24 (router 30:30, peak 38.5 GB); round 2: check 5:23, route of 1 net still running when this record was written
-     - check of ``5_4_held``: 1,313 markers, 149 between a trunk and another net (M4 and M5 corner spacing and end-of-line rules, 3 on M2), 20 of one trunk alone, 92 between two other nets, 1,052 of one other net alone; round 1 unrouted the 77 other nets of those markers and routed them with 257 trunk shapes grown by the keep-out (1,143, 339, 322, 41, 3, 3, 0 markers), after which the check of ``5_4_eco_1`` found 1 marker between a trunk and another net (1,163 in all: 1,049, 20, 1, 93); round 2 routes that net (``net7351``) with 3 trunk shapes grown
+     - round 1: check 4:36, route of 77 nets 31:24 (router 30:30, peak 38.5 GB); round 2: check 5:23, route of 1 net 34:00 (router 32:43); round 3: check 4:38
+     - check of ``5_4_held``: 1,313 markers, 149 between a trunk and another net (M4 and M5 corner spacing and end-of-line rules, 3 on M2), 20 of one trunk alone, 92 between two other nets, 1,052 of one other net alone; round 1 unrouted the 77 other nets of those markers and routed them with 257 trunk shapes grown by the keep-out (1,143, 339, 322, 41, 3, 3, 0 markers), after which the check of ``5_4_eco_1`` found 1 marker between a trunk and another net (1,163 in all: 1,049, 20, 1, 93); round 2 routed that net (``net7351``) with 3 trunk shapes grown (9 markers after the first pass, 0 after the second), and the check of ``5_4_eco_2`` found none between a trunk and another net (1,162 in all: 1,049 of one other net alone, 20 of one trunk alone, 93 between two other nets), so the stage saved ``5_4_eco.odb``, and ``6_final.odb`` followed at 14:32
 
 Timing of ``5_4_held.odb`` (before the keep-out route, which moves 77 signal nets and no cell), by ``scripts/hold_classes.tcl`` on its extraction (``flow/extract_stage.tcl``), one corner a session, with ``constraints/etu_func.sdc`` and ``scan_en`` and ``test_mode`` freed (run hold-1e39dd2-sta):
 
@@ -276,6 +276,15 @@ Timing of ``5_4_held.odb`` (before the keep-out route, which moves 77 signal net
      - +2.0, +2.0, +5.0
 
 Cells of ``5_4_held.odb`` (``scripts/count_cells.tcl``; the keep-out route changes no cell): 81,993 placed cells against 86,931, and 2,196 hold-fix buffers against 7,647 (1,490 on paths into macro inputs, 177 reaching only scan inputs, 529 to other flop inputs), all ``HB4xp67_ASAP7_75t_R`` but one ``BUFx2_ASAP7_75t_R`` that a repair resized.
-The run had not reached the final database, the views or the signoff command when this record was written, so the candidate's sign-off verdict, power at TT, skew, IR drop, DRC, scan-sim and xsim are not measured.
+``scripts/check_layout.tcl`` on the final database ``6_final.odb`` (run hold-1e39dd2-layout, four threads, beside the run's GDS stream)::
+
+    PASS utilization 55.40% (cells and taps 12271 um2, macros 19008 um2, core 56465 um2, fill and decap 18222 um2 left out)
+    PASS slvt_share 11.9% (9773 SLVT of 81993 cells)
+    PASS clock_layers 181 trunk and 1443 leaf nets, 0.0 um of trunk wire off M5 and M6
+    PASS padding 19449 padded cells, 1 site each side
+    PASS reserved_tracks 748 tracks every 0.256 um from 0.016 um, 25051 M7 shapes
+    5 passed, 0 failed
+
+The session ended while the run streamed the GDS, so the views, the signoff command and the other own checks did not run on this block: the candidate's sign-off verdict, power at TT, skew, IR drop, DRC, scan-sim and xsim are not measured.
 
 The first ECO's port-buffer pass put 537 port buffers on the link and fabric inputs (release 1.1: 3), because it took a hold buffer as the only load of a port for no buffer; a2c1568 counts it as the port's buffer, which is not yet built.

@@ -383,13 +383,13 @@ Area is standard-cell area without taps, in um2.
    * - hold-1e39dd2
      - worktree of 1e39dd2, then e2155c8 and 388ab13 after two stops, stages before 5_2_route from hbB and trunks-7a06a8f; make signoff NUM_CORES=15 SIGNOFF_ARGS=--record
      - 32
-     - from 5_2_route to the last ECO's keep-out route, round 2 running when recorded; not signed off
+     - from 5_2_route to the final database (keep-out route in two rounds); GDS stream, views, signoff and own checks not reached; not signed off
      - 81,993 placed, 2,196 hold-fix
      - +6.6 (own STA before the keep-out route)
      - 0
      - +2.0 (FF, same)
      - 0
-     - 0 router markers after each held route; router check: 1 marker between a trunk and another net after round 1
+     - 0 router markers after each held route; router check: 0 markers between a trunk and another net after round 2; 0.0 um of trunk wire past the reach
      - not read
    * - hold-1e39dd2-sta
      - scripts of the commit that records it (extract_stage.tcl, hold_classes.tcl at SS, TT and FF) on 5_4_held.odb of hold-1e39dd2
@@ -401,6 +401,17 @@ Area is standard-cell area without taps, in um2.
      - +11.4 (SS), +6.8 (TT), +2.0 (FF)
      - not run
      - not run
+     - not read
+   * - hold-1e39dd2-layout
+     - scripts/check_layout.tcl of the commit that records it, on 6_final.odb of hold-1e39dd2, four threads
+     - 32
+     - layout checks of the candidate's final database: 5 passed, 0 failed
+     - 81,993 placed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0.0 um of trunk wire past the reach
      - not read
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.

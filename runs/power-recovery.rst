@@ -285,6 +285,7 @@ Cells of ``5_4_held.odb`` (``scripts/count_cells.tcl``; the keep-out route chang
     PASS reserved_tracks 748 tracks every 0.256 um from 0.016 um, 25051 M7 shapes
     5 passed, 0 failed
 
-The session ended while the run streamed the GDS, so the views, the signoff command and the other own checks did not run on this block: the candidate's sign-off verdict, power at TT, skew, IR drop, DRC, scan-sim and xsim are not measured.
+The run went on to the hand-off views and ``make check-layout`` on the same database, which passed (``layout checks passed``): the same five layout checks, and ``tclk`` skew over 12,394 sinks of 58.9 ps at SS, 46.6 at TT and 39.9 at FF against 80 ps (release 1.1: 60.3, 47.8, 40.8); the earliest sink at each corner is the clock pin of ``g_link[2].u_reorder.u_tags.u_macro``.
+The session ended while the signoff command, ``make scan-sim`` and ``make xsim`` ran, so the candidate's sign-off verdict, power at TT, IR drop, DRC, scan-sim and xsim are not measured.
 
 The first ECO's port-buffer pass put 537 port buffers on the link and fabric inputs (release 1.1: 3), because it took a hold buffer as the only load of a port for no buffer; a2c1568 counts it as the port's buffer, which is not yet built.

@@ -383,7 +383,7 @@ Area is standard-cell area without taps, in um2.
    * - hold-1e39dd2
      - worktree of 1e39dd2, then e2155c8 and 388ab13 after two stops, stages before 5_2_route from hbB and trunks-7a06a8f; make signoff NUM_CORES=15 SIGNOFF_ARGS=--record
      - 32
-     - from 5_2_route to the final database (keep-out route in two rounds); GDS stream, views, signoff and own checks not reached; not signed off
+     - from 5_2_route to the final database (keep-out route in two rounds), views, make check-layout passed (tclk skew 58.9 ps at SS); signoff command, scan-sim and xsim not finished; not signed off
      - 81,993 placed, 2,196 hold-fix
      - +6.6 (own STA before the keep-out route)
      - 0

@@ -42,10 +42,11 @@ The candidate block of main's flow so far is run hold-1e39dd2 (`runs/power-recov
 | Setup WNS at SS | +3.2 ps (signoff) | +6.6 ps (own STA on the block before the keep-out route, run hold-1e39dd2-sta) |
 | Hold WNS at SS, TT, FF | +25.6, +14.7, +6.9 ps (signoff) | +11.4, +6.8, +2.0 ps (same own STA) |
 | Clock-layer check | 0.0 um | 0.0 um on the final database (run hold-1e39dd2-layout, which also passes utilization 55.40%, SLVT 11.9%, padding and the reserved M7 tracks) |
+| Skew within tclk at SS, TT, FF | 60.3, 47.8, 40.8 ps | 58.9, 46.6, 39.9 ps (`make check-layout` in hold-1e39dd2) |
 | Power at TT | 150.98 mW | not measured yet |
 | `make signoff` from an empty build folder | 5:30:23 at 15 threads | not run yet; the stage times of this run are in `runs/power-recovery.rst` |
 
-The candidate's sign-off has not run: the run reached its final database, and the session ended while it streamed the GDS, so power, skew, IR drop, DRC, scan-sim, xsim and the signoff verdict of main's flow are open. The last ECO's keep-out route took two rounds (149 markers between a trunk and another net, then 1, then none).
+The candidate's sign-off has not finished: the run reached its hand-off views and `make check-layout` (passed), and the session ended while the signoff command, `make scan-sim` and `make xsim` ran, so power, IR drop, DRC, scan-sim, xsim and the signoff verdict of main's flow are open. The last ECO's keep-out route took two rounds (149 markers between a trunk and another net, then 1, then none).
 
 ## Targets and results
 

@@ -11,9 +11,14 @@ build = os.environ["ETU_BUILD"]
 stage = os.environ["ETU_ECO_STAGE"]
 # The database with the trunks routed: 7_2_trunks in the ECO, a stage of the flow where the flow routes its trunks first
 source = os.environ.get("ETU_ECO_IN", "7_2_trunks")
-# 1: every trunk shape on a metal layer is held grown by its layer's keep-out (eco_lib.KEEP_OUT), so that the nets
-# routed here keep clear of the end-of-line and corner rules too; else the shapes are held as they are
-keep_out = os.environ.get("ETU_TRUNK_KEEP_OUT", "0") == "1"
+# Trunk shapes on these layers are held grown by their layer's keep-out (eco_lib.KEEP_OUT), since the router keeps
+# only its plain spacing from an obstruction, and the nets routed here must keep clear of the end-of-line and corner
+# rules too: in run hold-1e39dd2, with the shapes held as they were, the router's check of the last ECO's held route
+# found 149 markers between a trunk and another net, all on M4 and M5 but three on M2 (corner spacing 57,
+# end-of-line keep-out 66, end-of-line spacing 19, metal spacing 7), and clearing them took two more routes of the
+# whole block (eco/clear.sh). M2 and M3 keep their shapes as they are, since there the landing stacks lie beside
+# other cells' pin access points, which the route reads from the database and cannot move.
+KEEP_OUT_LAYERS = ("M4", "M5", "M6", "M7")
 design, block = eco_lib.open_design(f"{build}/{source}.odb")
 tech = block.getTech()
 os.makedirs(f"{build}/reports", exist_ok=True)
@@ -91,15 +96,18 @@ unwired = [net.getName() for net in others
            if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) >= 2]
 print(f"eco: {len(unwired)} nets without a wire before the route", flush=True)
 
-# Hold the trunks: their shapes as obstructions, grown by the keep-out where asked, and the nets out of the route
+# Hold the trunks: their shapes as obstructions, grown by the keep-out on KEEP_OUT_LAYERS, and the nets out of the route
 digest = eco_lib.wire_digest(trunk_nets)
-held_shapes = trunk_shapes
-if keep_out:
-    held_shapes = []
-    for layer, x0, y0, x1, y1 in trunk_shapes:
-        keep = round(eco_lib.KEEP_OUT[layer] * dbu) if layer in eco_lib.KEEP_OUT else 0
-        held_shapes.append((layer, x0 - keep, y0 - keep, x1 + keep, y1 + keep))
-    print(f"eco: trunk shapes held grown by their layer's keep-out", flush=True)
+held_shapes = []
+grown_count = collections.Counter()
+for layer, x0, y0, x1, y1 in trunk_shapes:
+    keep = 0
+    if layer in KEEP_OUT_LAYERS:
+        keep = round(eco_lib.KEEP_OUT[layer] * dbu)
+        grown_count[layer] += 1
+    held_shapes.append((layer, x0 - keep, y0 - keep, x1 + keep, y1 + keep))
+print("eco: trunk shapes held grown by their layer's keep-out: "
+      + ", ".join(f"{layer} {grown_count[layer]} by {eco_lib.KEEP_OUT[layer]} um" for layer in KEEP_OUT_LAYERS), flush=True)
 boxes = eco_lib.obstruct(block, held_shapes)
 held = eco_lib.hold_out(trunk_nets)
 print(f"eco: {len(trunk_nets)} trunk nets held, {len(boxes)} of their shapes as obstructions", flush=True)

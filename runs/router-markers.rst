@@ -1,0 +1,66 @@
+The router's own markers against the kit's DRC deck
+####################################################
+
+The detailed router's own check of the whole block (``drt`` check, as ``eco/clear.sh`` runs it, every net a normal net) reports markers that the sign-off routing check does not count.
+``scripts/router_markers.py REPORT TRUNKS DRC_DIR`` groups them by the nets that they touch (one trunk alone, one other net alone, two other nets, a trunk and another net), rule and layer, and, given the drc folder of a sign-off run of the same block, counts those that lie in the windows that the deck drew and names the deck's rules that marked within 30 nm of each.
+A marker in a drawn window with no deck marker near it is one that the kit's deck does not flag; one with a deck marker near it is listed with that rule.
+The script is a measurement, not a check; it exits 1 on an unparsed line of the deck's marker list (seen with a four-field line) and on a drc folder without windows (seen on a missing folder).
+
+Release 1.1
+===========
+
+Router check ``7_4_clear_2_check`` of the release build (run signoff-1fe3053, the last check of ``eco/clear.sh`` on the database that became the ECO's ``6_final.odb``), against the same run's drc folder (124 of the die's 620 windows drawn, 41,857 deck markers, all in the 16 rules that stock blocks break too).
+The trunk list is the clock-layer check's (181 trunk nets).
+
+1,078 markers: 971 of one other net alone, 21 of one trunk alone, 86 between two other nets, none between a trunk and another net.
+490 of them lie in drawn windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, rule, layer
+     - Markers
+     - In drawn windows
+     - Deck markers within 30 nm
+   * - one net alone, Lef58EolKeepOut, M2 / M3 / M4 / M5
+     - 453 / 184 / 57 / 15
+     - 210 / 77 / 27 / 9
+     - none / none / V5.M6.AUX.2 at 6 / V5.M6.AUX.2 at 9
+   * - one net alone, Lef58SpacingEndOfLine, M2 / M3 / M4 / M5
+     - 21 / 22 / 14 / 3
+     - 12 / 11 / 5 / 3
+     - none / none / none / V5.M6.AUX.2 at 3
+   * - one net alone, Metal Spacing, M1 / M2 / M3 / M4 / M5
+     - 8 / 116 / 49 / 4 / 3
+     - 2 / 51 / 20 / 0 / 3
+     - none / none / none / - / V5.M6.AUX.2 at 3
+   * - one net alone, Min Width, M2 / M3
+     - 3 / 18
+     - 2 / 8
+     - none / V5.M6.AUX.2 at 1
+   * - one net alone, Corner Spacing, M2
+     - 1
+     - 0
+     - \-
+   * - one trunk alone, Lef58EolKeepOut and Lef58SpacingEndOfLine, M3 to M5; Metal Spacing M5
+     - 21
+     - 11
+     - V5.M6.AUX.2 at 8, none at 3
+   * - two nets, Corner Spacing, M2 / M3 / M4
+     - 24 / 39 / 5
+     - 10 / 17 / 4
+     - none / none / M4.S.5 at 1
+   * - two nets, Lef58EolKeepOut, M2 / M3
+     - 2 / 16
+     - 1 / 7
+     - none / V5.M6.AUX.2 at 1
+
+Reading:
+
+* No marker in a drawn window has a deck marker of a rule that stock blocks don't break near it. The deck marked near 39 of the 490, always in a rule that stock blocks break everywhere (V5.M6.AUX.2 at 38, M4.S.5 at 1), and those deck markers lie there whether or not the router marked: the same rules mark 5,600 and 1,029 times over the 124 windows.
+* The markers of one net alone (90% of all) lie between shapes of that net, which the GDS merges into one polygon; the deck's spacing rules (M2.S.1 to M2.S.6 and the like, 18 to 31 nm and 20 nm corner to corner) found none of them. The end-of-line keep-out and end-of-line spacing rules are the technology LEF's router rules; the deck has no end-of-line rule.
+* The two-net corner-spacing markers (8 x 18 nm boxes on M2, 2 to 14 nm on M3) lie below the deck's 20 nm corner-to-corner rule by the box's diagonal, yet the deck's rule, which excludes pairs with a long parallel edge, marked none of the 31 in drawn windows.
+* So none of the 1,078 is a marker that the kit's deck flags where it was drawn; 588 lie outside the drawn windows and were not judged by the deck. No marker was fixed, since none is real by the deck.
+
+Nets with the most markers: one net alone ``_056383_`` 10, ``clknet_leaf_517_tclk`` 8, ``_010233_`` 8; one trunk alone ``clknet_5_5_0_tclk`` 5, ``clknet_7_66__leaf_tclk`` 5; two nets ``net9879``, ``net16491``, ``net475`` 2 each.
+The full list is in the check's report (``build/eco/reports/7_4_clear_2_check.rpt``), which is not committed.

@@ -286,6 +286,35 @@ Cells of ``5_4_held.odb`` (``scripts/count_cells.tcl``; the keep-out route chang
     5 passed, 0 failed
 
 The run went on to the hand-off views and ``make check-layout`` on the same database, which passed (``layout checks passed``): the same five layout checks, and ``tclk`` skew over 12,394 sinks of 58.9 ps at SS, 46.6 at TT and 39.9 at FF against 80 ps (release 1.1: 60.3, 47.8, 40.8); the earliest sink at each corner is the clock pin of ``g_link[2].u_reorder.u_tags.u_macro``.
-The session ended while the signoff command, ``make scan-sim`` and ``make xsim`` ran, so the candidate's sign-off verdict, power at TT, IR drop, DRC, scan-sim and xsim are not measured.
+The session ended while the signoff command, ``make scan-sim`` and ``make xsim`` ran, so the candidate's sign-off verdict, DRC, scan-sim and xsim are not measured.
+By then the signoff command had passed every check that it had finished (its log, ``build/signoff/etu.log`` of that build): size, placement, structure, design, bench, grid, equiv, coverage, parasitics, electrical, crossings, corners, slack (36 of 36), macros, gatesim, lvs, mutants, power (4 of 4), ir (2 of 2) and routing (6 of 6); drc, clocks, sdc, constrained, exceptions, rtl, goals and record had not reported, and the run wrote no ``report.json``.
+Its power table (``power/instances.tsv``, written by the power check before the stop) read by class with ``scripts/power_classes.py``'s classes, adding the configuration's 45.000 mW fixed for the 18 macros as in release 1.1, since the stopped run has no power figure of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW at TT)
+     - Release 1.1 (signoff-1fe3053)
+     - Candidate (hold-1e39dd2)
+   * - macros, Liberty / fixed
+     - 51.220 / 45.000
+     - 51.217 / 45.000
+   * - clock tree (2,834 cells)
+     - 15.755
+     - 15.702
+   * - hold-fix buffers
+     - 1.539 (7,647)
+     - 0.278 (2,196)
+   * - flops (12,478)
+     - 18.811
+     - 18.835
+   * - other logic
+     - 18.655
+     - 19.057 (64,485 cells), of which the 537 port buffers of the first ECO 0.197
+   * - total
+     - 150.980
+     - 150.089, against the 150.21 target
+
+A second sign-off of the same database in the same build (``--out build/signoff/etu-cand1``) was stopped by hand after eight minutes, before any check past equiv had reported, to free the memory for a detailed route; it decided nothing.
 
 The first ECO's port-buffer pass put 537 port buffers on the link and fabric inputs (release 1.1: 3), because it took a hold buffer as the only load of a port for no buffer; a2c1568 counts it as the port's buffer, which is not yet built.

@@ -4,10 +4,11 @@ Integration guide
 ``etu`` is a flat, routed ASAP7 hard block of 191.376 x 306.202 um that you place four times on the chip, once per quadrant.
 This guide tells you what to connect, how to clock and reset the block, and what the top must hold so that the block keeps its own timing and IR-drop margins.
 Every figure names the run that measured it, and the runs are described in ``runs/``.
-The views of release 1.1 come from run signoff-1fe3053 (``runs/release-1.1.rst``), the block of the clock-layer ECO on release 1.0's routed database, and were read as a top reads them in run handoff-1fe3053 (``runs/handoff.rst``).
-Its pins, outline, netlist and placement are those of release 1.0 (its ``[frozen]`` table found no change in them), and its wires differ only where the ECO routed the clock trunks and their neighbours again.
-The clock insertion delays and input hold requirements below were read from release 1.1's views by ``scripts/integration_figures.py``; release 1.0's differ from them by a few picoseconds (its ``tclk`` insertion at SS was 333.7 ps against 336.0 ps), so a top integrated against release 1.0 must read them again.
-The timing models of release 1.0 read more slack than the routed netlist, up to 96 ps at the ``tclk`` inputs at SS (``runs/handoff.rst``); release 1.1's read the netlist's worst slack in every port group.
+The views of release 1.2 come from run signoff-e105a36 (``runs/release-1.2.rst``), ``make signoff`` from an empty build folder at the release commit, and were read as a top reads them in run handoff-e105a36 (``runs/handoff.rst``).
+Its pins and outline are those of release 1.1 and 1.0, and so are its synthesis and placement; its clock tree, hold buffers and every wire are new, since release 1.2 is a new place and route with fewer hold buffers.
+The clock insertion delays and input hold requirements below were read from release 1.2's views by ``scripts/integration_figures.py``; its ``tclk`` insertion is about 13 ps shorter than release 1.1's at SS (mean arrival 320.7 against 336.0 ps), so a top integrated against release 1.1 must read them again.
+The timing models of release 1.0 read more slack than the routed netlist, up to 96 ps at the ``tclk`` inputs at SS (``runs/handoff.rst``); those of release 1.1 and 1.2 read the netlist's worst slack in every port group.
+The block's own hold slack is +11.5, +6.7 and +2.0 ps at SS, TT and FF (run signoff-e105a36; release 1.1: +25.6, +14.7, +6.9), all of it at scan inputs inside the block: a top that times the block flat and reads its internal hold a few picoseconds worse than the block alone must repair those paths or allow for it.
 
 Views
 =====
@@ -86,8 +87,8 @@ Inside the block they feed M8 straps, M6 and M5 strap pairs every 5.4 um, and M1
 Connect every M9 strap of the block to the chip's grid from above, since the block's grid was analysed with a source on each of them.
 
 The specification allows 2% of static IR drop per rail, and the drops of the levels add.
-With every M9 strap held at the supply, the block's own worst drop is 1.44% on ``VDD`` and 1.16% on ``VSS`` (run signoff-1fe3053), at the ``tclk`` leaf buffers near the block's middle.
-So your grid must deliver the supply to the block's M9 straps within the rest of the budget, 0.56% on ``VDD`` and 0.84% on ``VSS`` if the chip allows 2% in all.
+With every M9 strap held at the supply, the block's own worst drop is 1.42% on ``VDD`` and 1.17% on ``VSS`` (run signoff-e105a36), at ``tclk`` buffers of the clock tree.
+So your grid must deliver the supply to the block's M9 straps within the rest of the budget, 0.58% on ``VDD`` and 0.83% on ``VSS`` if the chip allows 2% in all.
 
 Clocks
 ======
@@ -97,7 +98,7 @@ In mode ``shift`` both run at 100 MHz.
 The block's port budgets count from the mean arrival of its own clock at its registers, so you must balance your clock at each port to that arrival.
 Each model's insertion delay is the early and late arrival of its clock at the register that the port budgets count from, less the delay of the SDC's buffer on the clock port.
 A top timed with ideal clocks takes the early one off at the outputs' min paths and at the input setup checks, and the late one at the outputs' max paths and at the input hold checks.
-The table gives these insertion delays, the same register's arrival with the SDC's buffer, and the routed netlist's mean arrival at the registers, also with the buffer (views of run signoff-1fe3053, mean arrival from run handoff-1fe3053):
+The table gives these insertion delays, the same register's arrival with the SDC's buffer, and the routed netlist's mean arrival at the registers, also with the buffer (views of run signoff-e105a36, mean arrival from run handoff-e105a36):
 
 .. list-table:: Insertion delay in ps
    :header-rows: 1
@@ -109,34 +110,34 @@ The table gives these insertion delays, the same register's arrival with the SDC
      - Netlist, mean arrival
    * - ``tclk``
      - SS
-     - 280.8 to 321.4
-     - 316.5 to 360.9
-     - 336.0
+     - 269.1 to 309.1
+     - 302.5 to 346.0
+     - 320.7
    * - ``tclk``
      - TT
-     - 212.5 to 243.0
-     - 236.2 to 269.2
-     - 249.1
+     - 203.0 to 233.3
+     - 225.2 to 257.9
+     - 237.7
    * - ``tclk``
      - FF
-     - 173.3 to 198.3
-     - 190.2 to 216.9
-     - 199.5
+     - 165.8 to 189.9
+     - 181.6 to 207.4
+     - 190.4
    * - ``pclk``
      - SS
-     - 59.1 to 70.7
+     - 59.1 to 70.8
      - 67.1 to 79.6
-     - 73.5
+     - 73.7
    * - ``pclk``
      - TT
      - 44.0 to 52.4
-     - 49.6 to 58.6
-     - 54.4
+     - 49.7 to 58.7
+     - 54.5
    * - ``pclk``
      - FF
      - 35.4 to 41.8
-     - 39.5 to 46.3
-     - 43.2
+     - 39.6 to 46.4
+     - 43.3
 
 Ports and timing
 ================
@@ -176,7 +177,7 @@ In mode ``shift`` the scan ports have a 10 ns period and budgets of 5,000 ps.
 A top that launches into the block from flops with less clock insertion than the block's must add the difference as hold on those paths.
 The largest input hold requirements at the clock pin are:
 
-.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of run signoff-1fe3053
+.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of run signoff-e105a36
    :header-rows: 1
 
    * - Ports
@@ -186,36 +187,36 @@ The largest input hold requirements at the clock pin are:
      - FF
    * - ``link0_`` to ``link3_``
      - ``tclk``
-     - 280.8 (``link2_rx_valid``)
-     - 213.1 (``link2_rx_valid``)
-     - 178.7 (``link2_rx_data[28]``)
+     - 277.3 (``link2_rx_ctrl``)
+     - 211.5 (``link2_rx_ctrl``)
+     - 175.6 (``link2_rx_ctrl``)
    * - ``fab_``
      - ``tclk``
-     - 276.4 (``fab_tx_data[167]``)
-     - 212.9 (``fab_tx_data[167]``)
-     - 178.7 (``fab_tx_data[167]``)
+     - 286.2 (``fab_tx_end``)
+     - 217.1 (``fab_tx_end``)
+     - 179.7 (``fab_tx_end``)
    * - ``scan_in`` of chains 0 to 14
      - ``tclk``
-     - 284.4 (``scan_in[3]``)
-     - 219.1 (``scan_in[1]``)
-     - 182.9 (``scan_in[1]``)
+     - 262.5 (``scan_in[9]``)
+     - 193.0 (``scan_in[9]``)
+     - 160.9 (``scan_in[0]``)
    * - ``apb_``
      - ``pclk``
-     - 30.9 (``apb_pwdata[5]``)
-     - 26.7 (``apb_pwdata[5]``)
-     - 24.9 (``apb_pwdata[5]``)
+     - 35.5 (``apb_pwdata[4]``)
+     - 30.6 (``apb_pwdata[4]``)
+     - 27.3 (``apb_pwdata[4]``)
    * - ``scan_in[15]``
      - ``pclk``
-     - -43.9 (``scan_in[15]``)
-     - -27.5 (``scan_in[15]``)
-     - -16.2 (``scan_in[15]``)
+     - -2.7 (``scan_in[15]``)
+     - -9.7 (``scan_in[15]``)
+     - -14.3 (``scan_in[15]``)
 
 The hold arcs of ``scan_in[15]`` are negative, so any path into it from a ``pclk`` register meets them.
 These come from the models' hold arcs, which hold the block's derates.
-Like the port budgets, every input setup and hold arc also holds the reference register's spread between its early and late clock arrival, 44.4 ps for ``tclk`` and 12.5 ps for ``pclk`` at SS.
+Like the port budgets, every input setup and hold arc also holds the reference register's spread between its early and late clock arrival, 43.5 ps for ``tclk`` and 12.5 ps for ``pclk`` at SS.
 With a clock tree built in your top, that spread would be margin that the routed netlist does not need.
 
-Timed in a top with ideal clocks, with the SDC's drivers and loads, every model reads the routed netlist's worst port slack in each port group, corner and mode, the same to 0.1 ps (run handoff-1fe3053).
+Timed in a top with ideal clocks, with the SDC's drivers and loads, every model reads the routed netlist's worst port slack in each port group, corner and mode, the same to 0.1 ps (run handoff-e105a36, and handoff-1fe3053 for release 1.1).
 The models were not timed with other drivers or loads, or in a top with a built clock tree, so sign off the top against the netlist and SPEF where the margin is small.
 Each output has a second clock-to-output group for its earliest path, which carries ``sdf_cond : "earliest"`` so that OpenSTA keeps both groups.
 A timer that keeps only the later of the two times the output hold checks on the longest path, and so reads more hold slack at the outputs than the block has.
@@ -257,7 +258,7 @@ Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, and mode ``func`` holds
 ``test_mode`` opens every clock gate and takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly.
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
-.. list-table:: Scan chains, from ``make scan-sim`` in run signoff-1fe3053
+.. list-table:: Scan chains, from ``make scan-sim`` in run signoff-e105a36
    :header-rows: 1
 
    * - Chains

@@ -573,6 +573,8 @@ Of the 7,641 hold buffers, 5,211 lie on paths into macro inputs, 764 on paths th
 The same hierarchical synthesis at depth 64 gives the window barrier 29,499 cells without buffers, so a scoreboard row costs about 430 cells before the flow and the rest of the barrier about 1,800.
 The CRC trees and the frame registers with their input logic take more than half of the synthesized cells, and hold buffers are the largest share of what the flow adds.
 The flow's share is that of run eco-1e6c93d, so the planned 87,000 cells hold for the same RTL and flow.
+Release 1.2's hold repair may use the kit's hold buffers and keeps smaller margins, derived from release 1.1's stage reports (``runs/power-recovery.rst``), so its routed block (run signoff-e105a36) has 81,425 placed cells: 2,157 hold buffers, of which 1,469 lie on paths into macro inputs, 160 on paths that reach only scan inputs and 528 on other flop inputs, 1,170 port buffers, 4,816 buffers of timing-driven placement, 100 tie cells, the same clock tree of 2,834 cells, 17 synthesis buffers and 97 cells of slew, capacitance and setup repair, beside 70,234 logic cells and flops of the synthesized netlist (70,235 there without its fanout buffers).
+The planned 87,000 cells therefore stay an upper figure for the same RTL.
 You can count a routed block yourself with ``ETU_COUNT_DB=build/flow/6_final.odb ETU_COUNT_REFERENCE=build/flow/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl``, and the script sorts the cells by unit when ``ETU_COUNT_DB`` names a netlist that keeps the hierarchy.
 
 Sign-off

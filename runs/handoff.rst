@@ -694,3 +694,150 @@ The reset inputs have no hold check, since their paths are bounded by a max_dela
 The insertion delays and input hold requirements that ``doc/integration.rst`` gives were read from these views by ``scripts/integration_figures.py`` (``tclk`` at SS: model 280.8 to 321.4 ps, reference register 316.5 to 360.9 ps, netlist mean arrival 336.0 ps).
 ``scripts/integration_figures.py`` stops on any file, line or port group it does not find: it was seen failing on a missing trial log folder (``cannot read .../netlist_func_ss.log``, exit 1) and on a copy of ``etu_tt.lib`` with its max clock-tree path renamed (``no min and max clock-tree path on tclk``, exit 1).
 What the earlier trials did not try was not tried here either (``Not tried`` above).
+
+Trial handoff-e105a36 (release 1.2)
+===================================
+
+Run handoff-e105a36 is ``make handoff-trial NUM_CORES=4`` in the fresh clone of release 1.2 (at 1f4edc9, whose flow files are e105a36's), on the hand-off views that ``make signoff`` wrote there from an empty build folder (run signoff-e105a36, ``runs/release-1.2.rst``), run beside the release run release-e105a36.
+It exited 0 after 6:12 (peak 1.2 GB) and ended with ``handoff-trial: every view read``: the abstract agrees with the documents (191.376 x 306.202 um, 1,205 pins, 748 open M7 tracks every 0.256 um from 0.016 um), and in every port group of every corner and mode the model reads the routed netlist's worst slack to the 0.1 ps that the trial prints, so no model is optimistic and none exceeds the netlist by more than the trial's 2 ps bar.
+Its abstract is byte for byte that of the candidate run hold-1e39dd2, whose pins and outline are the same.
+
+.. list-table:: Worst port slack in ps, model / routed netlist, release 1.2 (handoff-e105a36); every difference is +0.0
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - func, SS
+     - func, TT
+     - func, FF
+     - shift, SS
+     - shift, FF
+   * - Link inputs
+     - setup
+     - 297.5 / 297.5
+     - 386.7 / 386.7
+     - 433.8 / 433.8
+     - 9,297.5 / 9,297.5
+     - 9,433.8 / 9,433.8
+   * - Link inputs
+     - hold
+     - 26.4 / 26.4
+     - 15.8 / 15.8
+     - 7.9 / 7.9
+     - 26.4 / 26.4
+     - 7.9 / 7.9
+   * - Link outputs
+     - setup
+     - 181.5 / 181.5
+     - 305.8 / 305.8
+     - 374.1 / 374.1
+     - 9,181.5 / 9,181.5
+     - 9,374.1 / 9,374.1
+   * - Link outputs
+     - hold
+     - 84.5 / 84.5
+     - 55.6 / 55.6
+     - 38.2 / 38.2
+     - 84.5 / 84.5
+     - 38.2 / 38.2
+   * - Fabric inputs
+     - setup
+     - 13.4 / 13.4
+     - 131.8 / 131.8
+     - 197.3 / 197.3
+     - 9,013.4 / 9,013.4
+     - 9,197.3 / 9,197.3
+   * - Fabric inputs
+     - hold
+     - 30.1 / 30.1
+     - 19.3 / 19.3
+     - 10.6 / 10.6
+     - 30.1 / 30.1
+     - 10.6 / 10.6
+   * - Fabric outputs
+     - setup
+     - 228.8 / 228.8
+     - 308.8 / 308.8
+     - 355.9 / 355.9
+     - 9,228.8 / 9,228.8
+     - 9,355.9 / 9,355.9
+   * - Fabric outputs
+     - hold
+     - 88.1 / 88.1
+     - 57.5 / 57.5
+     - 38.5 / 38.5
+     - 88.1 / 88.1
+     - 38.5 / 38.5
+   * - APB inputs
+     - setup
+     - 4,864.2 / 4,864.2
+     - 5,039.5 / 5,039.5
+     - 5,137.6 / 5,137.6
+     - 4,864.2 / 4,864.2
+     - 5,137.6 / 5,137.6
+   * - APB inputs
+     - hold
+     - 30.3 / 30.3
+     - 15.7 / 15.7
+     - 7.9 / 7.9
+     - 30.3 / 30.3
+     - 7.9 / 7.9
+   * - APB outputs
+     - setup
+     - 5,299.9 / 5,299.9
+     - 5,353.7 / 5,353.7
+     - 5,384.3 / 5,384.3
+     - 5,299.9 / 5,299.9
+     - 5,384.3 / 5,384.3
+   * - APB outputs
+     - hold
+     - 92.1 / 92.1
+     - 61.0 / 61.0
+     - 42.9 / 42.9
+     - 92.1 / 92.1
+     - 42.9 / 42.9
+   * - Scan inputs
+     - setup
+     - 164.1 / 164.1
+     - 244.4 / 244.4
+     - 287.1 / 287.1
+     - 4,664.1 / 4,664.1
+     - 4,787.1 / 4,787.1
+   * - Scan inputs
+     - hold
+     - 53.2 / 53.2
+     - 42.8 / 42.8
+     - 25.6 / 25.6
+     - 53.2 / 53.2
+     - 25.6 / 25.6
+   * - Scan outputs
+     - setup
+     - 258.2 / 258.2
+     - 317.8 / 317.8
+     - 352.2 / 352.2
+     - 4,758.2 / 4,758.2
+     - 4,852.2 / 4,852.2
+   * - Scan outputs
+     - hold
+     - 92.6 / 92.6
+     - 61.9 / 61.9
+     - 43.5 / 43.5
+     - 92.6 / 92.6
+     - 43.5 / 43.5
+   * - Reset inputs
+     - setup
+     - 923.7 / 923.7
+     - 948.2 / 948.2
+     - 960.3 / 960.3
+     - 102.7 / 102.7
+     - 411.9 / 411.9
+   * - Reset inputs
+     - hold
+     - none
+     - none
+     - none
+     - none
+     - none
+
+Against release 1.1, the worst input hold slack at FF falls from 13.9 to 7.9 ps at the link inputs and the fabric inputs' setup slack at SS rises from 10.9 to 13.4 ps; the reset inputs have no hold check, since their paths are bounded by a max_delay only.
+The insertion delays and input hold requirements that ``doc/integration.rst`` gives were read from these views by ``scripts/integration_figures.py`` (``tclk`` at SS: model 269.1 to 309.1 ps, reference register 302.5 to 346.0 ps, netlist mean arrival 320.7 ps).

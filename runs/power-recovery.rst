@@ -318,3 +318,57 @@ Its power table (``power/instances.tsv``, written by the power check before the 
 A second sign-off of the same database in the same build (``--out build/signoff/etu-cand1``) was stopped by hand after eight minutes, before any check past equiv had reported, to free the memory for a detailed route; it decided nothing.
 
 The first ECO's port-buffer pass put 537 port buffers on the link and fabric inputs (release 1.1: 3), because it took a hold buffer as the only load of a port for no buffer; a2c1568 counts it as the port's buffer, which is not yet built.
+
+Release 1.2 block: run signoff-e105a36
+======================================
+
+Two changes followed the candidate, each for a cause read in its reports, and neither was tried in a run of its own before the release build:
+
+* a2c1568: the first ECO takes a hold buffer that is the only load of an input port as that port's buffer. The release build's first ECO added 4 port buffers (``scan_in[5]``, ``[6]``, ``[7]`` and ``[15]``) where the candidate's added 537.
+* e105a36: the held routes keep the trunk shapes on M4 to M7 grown by the keep-out, where the 146 of the candidate's 149 markers between a trunk and another net lay. The release build's check after the last ECO's held route found 6 such markers, all M2 end-of-line keep-out on two nets beside two trunks, and one keep-out route cleared them; its ``5_2_route`` took 52:34 with 26,785 markers after the first pass (the candidate's 52 minutes, 22,395).
+
+``make signoff NUM_CORES=15 SIGNOFF_ARGS=--record`` at e105a36 in a fresh clone with an empty build folder (run signoff-e105a36, ``runs/release-1.2.rst``) built every stage up to ``5_2_trunks`` byte for byte as the candidate's (MD5 of ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``5_1_grt.odb`` and ``5_2_trunks.odb`` equal), and then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (signoff-1fe3053)
+     - Candidate (hold-1e39dd2)
+     - Release 1.2 (signoff-e105a36)
+   * - Hold-fix cells (macro inputs, scan inputs only, other flop inputs)
+     - 7,647 (5,211, 769, 1,667)
+     - 2,196 (1,490, 177, 529)
+     - 2,157 (1,469, 160, 528)
+   * - Placed cells
+     - 86,931
+     - 81,993
+     - 81,425
+   * - Power at TT (mW)
+     - 150.980
+     - 150.089 (power table of the stopped sign-off)
+     - 149.850
+   * - hold-fix / other logic / clock tree (mW)
+     - 1.539 / 18.655 / 15.755
+     - 0.278 / 19.057 / 15.702
+     - 0.269 / 18.928 / 15.593
+   * - Setup WNS at SS (ps)
+     - +3.2
+     - +6.6 (own STA before the keep-out route)
+     - +14.1
+   * - Hold WNS at SS, TT, FF (ps)
+     - +25.6, +14.7, +6.9
+     - +11.4, +6.8, +2.0 (own STA)
+     - +11.5, +6.7, +2.0
+   * - Skew within ``tclk`` at SS, TT, FF (ps)
+     - 60.3, 47.8, 40.8
+     - 58.9, 46.6, 39.9
+     - 58.1, 45.9, 39.3
+   * - ``make signoff`` from an empty build folder
+     - 5:30:23
+     - not run from empty
+     - 4:57:35
+
+Every target derived above is met: 2,157 hold-fix cells (at most 3,800), hold met at every corner, 149.85 mW at TT (at most 150.21), 81,425 placed cells (fewer than 86,931), setup at SS +14.1 ps (aim: at least +3.2), and 4:57:35 from an empty build folder (within 5 hours).
+The worst setup path at SS is still ``g_link[0].u_link_tx.phase[0]`` to ``crc_acc[14]`` (release 1.1: to ``crc_acc[23]``), 10.9 ps better; the clock plan is unchanged, so no change was aimed at that path, and the gain comes from the routing and repair around it, which was not analysed further.
+The hold slack at FF is the 2 ps margin of the routed ECOs and nothing more; release 1.1's 10 ps margins had left +6.9 ps.

@@ -64,3 +64,22 @@ Reading:
 
 Nets with the most markers: one net alone ``_056383_`` 10, ``clknet_leaf_517_tclk`` 8, ``_010233_`` 8; one trunk alone ``clknet_5_5_0_tclk`` 5, ``clknet_7_66__leaf_tclk`` 5; two nets ``net9879``, ``net16491``, ``net475`` 2 each.
 The full list is in the check's report (``build/eco/reports/7_4_clear_2_check.rpt``), which is not committed.
+
+Release 1.2
+===========
+
+Router check ``5_4_eco_2_check`` of run signoff-e105a36 (the last check of ``eco/clear.sh``, on ``5_4_eco_1``, the database that became ``5_4_eco.odb`` and ``6_final.odb``), against the same run's drc folder (124 of the die's 620 windows drawn, 42,123 deck markers, all in the 15 rules that stock blocks break too), with the clock-layer check's 181 trunk nets.
+
+1,047 markers: 939 of one other net alone, 21 of one trunk alone, 87 between two other nets, none between a trunk and another net; the same kinds as in release 1.1, on the same layers.
+433 of them lie in drawn windows, and the deck marked within 30 nm of 23 of those, always in a rule that stock blocks break everywhere (V5.M6.AUX.2 at 13, M4.S.5 at 9, V1.S.4 at 1).
+By group in the drawn windows: one net alone 384 of 939 (end-of-line keep-out 276, end-of-line spacing 27, metal spacing 72, min width 9), one trunk alone 11 of 21, two nets 38 of 87 (corner spacing 31 on M2 to M4, end-of-line keep-out 7).
+So none of the 1,047 is a marker that the kit's deck flags where it was drawn, and none was fixed; 614 lie outside the drawn windows.
+
+Nets with the most markers: one net alone ``net8274`` 12, ``_056383_`` 10, ``clknet_leaf_517_tclk`` 8, ``_000000_`` 8, ``net7991`` 8; one trunk alone ``clknet_5_5_0_tclk`` 5, ``clknet_7_66__leaf_tclk`` 5, ``clknet_7_21__leaf_tclk`` 4; two nets ``_024576_``, ``_060981_``, ``net10746`` 2 each.
+The trunk-alone markers fall on the same trunk nets, with the same counts, as in release 1.1.
+
+DRC draws with ``--seed``
+=========================
+
+``signoff run signoff/etu.toml --only drc --seed N -j 3 --out build/signoff/drc-seedN``, N = 1 to 4, on release 1.2's block ran at the lowest priority beside its release run, and were stopped after about 18 of their 124 windows each, before any reported, so that the session could end with the release recorded.
+So in each run so far the deck judged 124 of the 620 windows, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um, by the extent of their vias), and the other windows, with the router's markers that lie there, are not judged.

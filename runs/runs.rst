@@ -413,6 +413,46 @@ Area is standard-cell area without taps, in um2.
      - not run
      - 0.0 um of trunk wire past the reach
      - not read
+   * - signoff-e105a36
+     - e105a36, ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, 4:57:35
+     - 32
+     - SIGNOFF PASS etu (28 passed), every own check passed
+     - 81,425 placed, 2,157 hold-fix
+     - +14.1
+     - 0
+     - +11.5 (+2.0 at FF)
+     - none (0 routing violations)
+     - pass on 124 of 620 windows
+   * - release-e105a36
+     - ``signoff run --release`` at 1f4edc9 (flow files of e105a36) on signoff-e105a36's block
+     - 32
+     - SIGNOFF PASS etu with the release bars (29 passed), record 20 of 20, 41:05
+     - as signoff-e105a36
+     - as signoff-e105a36
+     - 0
+     - as signoff-e105a36
+     - none
+     - pass on 124 of 620 windows
+   * - handoff-e105a36
+     - ``make handoff-trial NUM_CORES=4`` on signoff-e105a36's views
+     - 32
+     - every view read, every model at the routed netlist's worst slack (+0.0 ps), 6:12
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - drc-e105a36-seed1 to -seed4
+     - ``signoff run --only drc --seed N`` (N = 1 to 4) on signoff-e105a36's block, lowest priority beside release-e105a36
+     - 32
+     - stopped at the lowest priority after about 18 of 124 windows each, before any reported
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not judged
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -434,3 +474,5 @@ Records of the runs that decided something:
 * ``runs/release-1.0.rst``: ``make signoff`` from an empty build folder at one commit, and the release run on its block.
 * ``runs/release-1.1.rst``: ``make signoff`` with the release bars from an empty build folder at the commit of release 1.1, and the hand-off trial on its views.
 * ``runs/power-recovery.rst``: release 1.1's block measured for power and hold, the targets of the next release, the hold repair trials, the flow's own trunk route and the candidate block.
+* ``runs/release-1.2.rst``: ``make signoff`` from an empty build folder at the commit of release 1.2, the release run and the hand-off trial on its block, before and after.
+* ``runs/router-markers.rst``: the router's own markers against the kit's deck in its drawn windows, on release 1.1 and 1.2, and the DRC draws with ``--seed``.

@@ -1,8 +1,8 @@
 #!/bin/bash
-# Route the nets beside the clock trunks (eco/neighbour_route.py), up to three attempts.
+# Route the nets beside the clock trunks (eco/neighbour_route.py), up to five attempts.
 # An attempt that stops with DRT-1231 (a pin without access point) adds that pin to
 # <stage>.unroute, and the next attempt destroys the wire of its net before routing.
-# Any other failure, the same pin twice, or a third failed attempt stops the stage.
+# Any other failure, the same pin twice, or a fifth failed attempt stops the stage.
 # The list starts from eco/STAGE.unroute where that file exists: pins on which a route of
 # the same database has stopped before, so that a rebuild does not stop on them again.
 # Usage: eco/neighbour_route.sh STAGE [--resume]
@@ -22,7 +22,7 @@ if [ "$2" != "--resume" ]; then
     : > "$list"
   fi
 fi
-for attempt in 1 2 3; do
+for attempt in 1 2 3 4 5; do
   log=$dir/logs/${stage}_route_$attempt.log
   echo "neighbour_route.sh: $stage attempt $attempt, $(grep -c . "$list") pins listed"
   if ETU_ECO_STAGE=$stage openroad -python -no_init -threads "${NUM_CORES:?}" eco/neighbour_route.py 2>&1 | tee "$log"; then
@@ -39,5 +39,5 @@ for attempt in 1 2 3; do
   fi
   echo "$pin" >> "$list"
 done
-echo "neighbour_route.sh: $stage not routed in 3 attempts" >&2
+echo "neighbour_route.sh: $stage not routed in 5 attempts" >&2
 exit 1

@@ -105,7 +105,7 @@ Closed:
 Open:
 
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of release 1.1's commit, ci-1fe3053, passed in 28:56 beside the first stages of the release build): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block. No rehearsal of release 1.2's commit was run.
-* `make signoff` from an empty build folder took 4:57:35 at fifteen threads (run signoff-e105a36), 2:25 within the 5 hours, of which 39:21 went to two route attempts of the first routed ECO that stopped with DRT-1231 on scan-enable pins; the route took its third and last attempt, so one more such stop would have failed the run. 46502ab lists those pins and allows five attempts; it is taken back until after the release (cac282a) and comes back on main after it.
+* `make signoff` from an empty build folder took 4:57:35 at fifteen threads (run signoff-e105a36), 2:25 within the 5 hours, of which 39:21 went to two route attempts of the first routed ECO that stopped with DRT-1231 on scan-enable pins; the route took its third and last attempt, so one more such stop would have failed the run. 46502ab lists those pins and allows five attempts; it was taken back for the release (cac282a) and is on main again since ecd914e, so a rebuild of main's flow starts that stage with all five pins listed (not yet run).
 * DRC runs on 124 of the die's 620 windows of 10 um in every run, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um); the draws with `--seed 1` to `--seed 4` on release 1.2's block were started beside its release run and stopped before they reported, so the other windows are not judged yet, and 42,123 markers in 15 rules that stock blocks break too are left unjudged by the signoff command.
 * The router's own check reports markers that signoff's routing check does not count, on release 1.2's block 939 of one net alone, 21 of one trunk alone and 87 between two other nets, none between a trunk and another net; in the deck's drawn windows none has a marker of a rule that stock blocks don't break near it, and those outside the drawn windows are not judged by the deck.
 * The held routes grow the trunk shapes by the keep-out on M4 to M7 only, so the last ECO's check still found 6 markers between a trunk and another net, all M2 end-of-line keep-out, and one keep-out route of 30:36 was needed.

@@ -67,3 +67,28 @@ check-layout-bad:
 	expect_fail $$? database missing; \
 	if [ $$status -ne 0 ]; then echo "some checks missed their bad input"; else echo "every check failed on its bad input"; fi; \
 	exit $$status
+
+# Clock-gating measurement: enable duty of each tclk register group on the workload, joined with the power
+# table and clock nets of a signed-off block (GATING_SIGNOFF: its signoff output folder)
+GATING_DIR ?= build/gating
+GATING_SIGNOFF ?= build/signoff/etu
+GATING_GATE_UW ?= 1.216
+GATING_OPEN_UW ?= 0.674
+
+.PHONY: gating-table
+
+gating-table:
+	@mkdir -p $(GATING_DIR)
+	GATING_DIR=$(GATING_DIR) ETU_RTL="$(ETU_RTL)" yosys -q -c scripts/gating_regs.tcl > $(GATING_DIR)/yosys.log 2>&1 \
+	  || { tail -20 $(GATING_DIR)/yosys.log; exit 1; }
+	python3 scripts/gating_duty.py instrument $(GATING_DIR)
+	GATING_DIR=$(GATING_DIR) sta -no_init -exit scripts/gating_gate_power.tcl 2>&1 | grep '^gate duty'
+	$(TB_VERILATOR) --Mdir $(GATING_DIR)/obj $(GATING_DIR)/etu_counted.v $(TB_MODELS) $(TB_BENCH) > $(GATING_DIR)/build.log 2>&1 \
+	  || { tail -20 $(GATING_DIR)/build.log; exit 1; }
+	$(GATING_DIR)/obj/bench +test=workload +period_ns=1 +verilator+seed+1 > $(GATING_DIR)/workload.log 2>&1
+	grep -q '^BENCH PASS' $(GATING_DIR)/workload.log
+	ETU_ODB=$(GATING_SIGNOFF)/layout/final.odb ETU_OUT=$(GATING_DIR)/clock_nets.tsv \
+	  openroad -no_init -threads 4 -exit scripts/gating_clock_nets.tcl > $(GATING_DIR)/clock_nets.log 2>&1
+	python3 scripts/gating_duty.py table $(GATING_DIR) $(GATING_DIR)/workload.log $(GATING_SIGNOFF)/power/instances.tsv \
+	  $(GATING_DIR)/clock_nets.tsv $(GATING_GATE_UW) $(GATING_OPEN_UW) > $(GATING_DIR)/table.tsv
+	tail -1 $(GATING_DIR)/table.tsv

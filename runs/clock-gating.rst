@@ -1,0 +1,181 @@
+Clock gating of the tclk registers
+##################################
+
+Release 1.2 has no clock gate, so every ``tclk`` register with a load enable is built as a flip-flop with a feedback mux, and all 12,478 flip-flops are clocked in every cycle.
+On release 1.2's power table at TT (run signoff-e105a36) the flip-flops draw 18.840 mW and the clock tree 15.593 mW, 34.4 of the 53.6 mW that are not macros.
+This record measures what gating can save, sets the release 1.3 power target from it, and follows the runs that build the gated block.
+
+Measurement on release 1.2 (run gating-3ea9858)
+===============================================
+
+``make gating-table GATING_SIGNOFF=<release 1.2 signoff folder>`` at 3ea9858 (release 1.2's RTL) does the following.
+
+- ``scripts/gating_regs.tcl`` elaborates the RTL flat in Yosys, maps the memories to flip-flops and finds each flip-flop's load enable and synchronous clear as synthesis does (``opt_dff``).
+  It finds 12,517 register bits, 12,478 after synthesis merges equal registers.
+  Of the 12,415 ``tclk`` bits, 11,283 have a load enable (471 distinct enables) and 1,132 load in every cycle.
+- ``scripts/gating_duty.py instrument`` adds one counter per distinct enable to that netlist.
+  The enable of a register with a synchronous clear is the enable or the clear, because the clear must reach it in every cycle in which it is asserted.
+  The bench's workload run (``+test=workload``, 86,115 cycles, BENCH PASS, 0.8 frames per cycle each way) prints each count.
+- ``scripts/gating_clock_nets.tcl`` lists each flip-flop of release 1.2's routed block with its clock net, and each leaf net with its buffer and sink count.
+- ``scripts/gating_duty.py table`` joins both with release 1.2's power table (``power/instances.tsv`` of signoff-e105a36) by register name.
+  Every named flip-flop matches one RTL bit, and the 7 flip-flops that synthesis left unnamed are listed apart.
+
+The saving of a gated flip-flop is its clock-only power and its share of the leaf, times the share of cycles in which its gate is closed.
+
+.. list-table:: Figures of the saving model, TT
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Clock-only flip-flop power
+     - 1.254 uW
+     - median internal power of the 2,489 flip-flops whose output never switches on the workload
+   * - Leaf share per flip-flop
+     - 0.76 uW on average
+     - each leaf buffer's power (internal and its net's switching) divided by its sinks. The 1,442 leaf buffers draw 10.454 mW
+   * - Gate, closed
+     - 1.216 uW
+     - ``scripts/gating_gate_power.tcl``: ICGx1 internal power 0.376 uW with its enable low, plus one sink's share of the leaf that feeds it (0.84 uW, 10.454 mW over 12,478 sinks)
+   * - Gate, open
+     - 0.674 uW more
+     - ICGx1 internal power 1.047 uW with its enable high, less 0.376 uW
+
+.. list-table:: Register groups of ``tclk``, release 1.2, workload at TT, largest saving first (excerpt of ``build/gating/table.tsv``)
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Enables
+     - Duty
+     - Flop mW
+     - Leaf mW
+     - Net saving mW
+   * - ``g_link[n].u_link_tx.slot_data``
+     - 2,048
+     - 8
+     - 0.098
+     - 2.561
+     - 1.563
+     - 3.716
+   * - ``u_merge.queue_data``
+     - 1,280
+     - 5
+     - 0.157
+     - 1.806
+     - 0.930
+     - 2.130
+   * - ``u_barrier`` scoreboard cells (inbound)
+     - 1,024
+     - 128
+     - 0.011
+     - 1.293
+     - 0.825
+     - 1.930
+   * - ``u_barrier`` scoreboard cells (outbound)
+     - 1,024
+     - 128
+     - 0.008
+     - 1.285
+     - 0.759
+     - 1.871
+   * - ``u_merge.read_data``
+     - 1,024
+     - 4
+     - 0.196
+     - 1.437
+     - 0.786
+     - 1.659
+   * - ``g_link[n].rw_data`` (reorder write data)
+     - 1,024
+     - 16
+     - 0.196
+     - 1.390
+     - 0.782
+     - 1.639
+   * - ``u_merge.band_data``
+     - 512
+     - 2
+     - 0.392
+     - 0.822
+     - 0.392
+     - 0.625
+   * - ``u_barrier`` free rows and steps, ``free_seq``
+     - 192
+     - 12
+     - 0.005
+     - 0.235
+     - 0.148
+     - 0.373
+   * - ``u_merge.queue_tag``
+     - 100
+     - 5
+     - 0.157
+     - 0.133
+     - 0.073
+     - 0.160
+   * - ``g_link[n].u_link_tx`` slot step and target, trailer
+     - 192
+     - 20
+     - 0.098 to 0.196
+     - 0.237
+     - 0.158
+     - 0.320
+   * - retention write and read data (``rd_data``, ``write_data_q``)
+     - 512
+     - 2
+     - 0.785
+     - 1.137
+     - 0.375
+     - 0.215
+   * - ``u_tagger.head_q``, ``skid_q``
+     - 536
+     - 2
+     - 0.806
+     - 1.097
+     - 0.388
+     - 0.202
+   * - 68 smaller groups with an enable
+     - 1,795
+     - 176
+     - 0.000 to 1.000
+     - 3.214
+     - 1.455
+     - 1.562
+   * - 110 groups that load in every cycle
+     - 1,215
+     - 0
+     -
+     - 2.185
+     - 0.882
+     -
+   * - Total
+     - 12,478
+     - 508
+     -
+     - 18.840
+     - 9.517
+     - 16.402
+
+Gating every enabled group at its measured duty saves 17.067 mW gross, less 0.664 mW in the gates, so 16.402 mW net at TT on the workload (the enables column counts a shared enable once in each group that uses it).
+That is more than the 5 mW below which gating would not be pursued, so the work goes on.
+The model leaves out the feedback muxes that the gates replace, the buffers that the tree builder adds to balance gated and free branches, and any change in the upper tree.
+
+Targets of release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Derivation
+   * - Power at TT on the workload
+     - at most 141.65 mW
+     - release 1.2's 149.85 mW less the larger of 5 mW and half of the 16.40 mW derived above
+   * - Placed cells
+     - at most 81,424
+     - fewer than release 1.2's 81,425
+   * - Hold-fix cells
+     - at most 3,800
+     - as for release 1.2

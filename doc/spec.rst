@@ -388,6 +388,32 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 
 The ``tclk`` flip-flops are split into chains of at most 1,000 flip-flops, and the ``pclk`` flip-flops form the last chain.
 In ``func`` mode ``scan_en`` and ``test_mode`` are low.
 
+Clock gating
+------------
+
+A ``tclk`` register group is clocked through its own clock gate when its load enable covers at least 8 flip-flops and is active in less than half of the cycles of the bench's workload.
+Measured on release 1.2 (``runs/clock-gating.rst``), that gives 389 gates over 8,964 of the 12,478 flip-flops, and a saving of about 15.6 mW at TT, out of the 16.4 mW that gating every enabled group would save.
+The other 82 enables would save about 0.8 mW together, too little for the gates, enable paths and tree branches that they would add.
+The groups are listed by unit in the unit descriptions.
+The macros, the ``pclk`` registers, both synchronizers and the registers that load in every cycle stay on the free clock.
+
+Each gate is an ``etu_clock_gate`` (ICGx1) next to its registers in the RTL, and its output clocks only that group, which then has no feedback mux.
+The gate latches its enable while ``tclk`` is low and passes the next rising edge only if the latched enable or ``test_mode`` is high, so a change of either can never shorten a clock pulse.
+Gates are never cascaded.
+
+A gate's enable is the group's load condition, and for a group with a reset value it is the load condition or ``rst``, so that the synchronous reset reaches every flip-flop in every reset cycle.
+In the first cycle after a reset the enables come from registers that have just been reset, and load exactly when the free-running registers with feedback muxes would have loaded.
+Enables are computed in the same cycle from register outputs, never from an input port, so no latency changes (the acknowledgment loop stays at 4 cycles and the replay at 8).
+The gate's clock pin sees the edge earlier than its flip-flops by the gate's delay and any buffers below it, so its enable has that much less of the cycle.
+The enable's setup and hold at the gate are timed like any other path, with the same uncertainty and derates and no exception.
+
+In ``shift`` mode ``test_mode`` opens every gate, so every flip-flop sees every edge and the chains shift through gated registers as through free ones.
+
+The tree builder takes each gate's clock pin as a sink of the ``tclk`` tree, builds a tree below each gate, and balances gated and free branches with delay buffers.
+The skew target covers every ``tclk`` flip-flop and macro clock pin, gated or not.
+A net between the clock port and the gates that reaches no register or macro clock pin is a trunk and routes on M5 and M6, as is a net below a gate that drives only tree cells.
+A gate's output net that reaches flip-flops is a leaf.
+
 Pipeline and latency
 ====================
 

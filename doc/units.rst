@@ -39,6 +39,135 @@ Each SRAM wrapper instantiates its macro as ``u_macro``.
 ``etu_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with ``SE`` tied to ``test_mode``.
 ``etu_sync`` is two flip-flops, named ``stage1_q`` and ``stage2_q``.
 
+Clock gates
+===========
+
+Each unit that holds a gated register group takes ``test_mode`` as an input and passes it to the ``test_mode`` pin of each of its ``etu_clock_gate`` instances.
+A gate is named after its group (``u_slot_gate`` clocks ``slot_data``, ``slot_step`` and ``slot_target`` of one slot) and drives only that group.
+An enable marked with ``rst`` is the load condition or the unit's reset.
+The duties are those of release 1.2's workload run (``runs/clock-gating.rst``).
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Flip-flops a gate
+     - Enable
+     - Duty
+   * - ``etu_link_tx``
+     - ``slot_data``, ``slot_step``, ``slot_target`` of slot ``s``
+     - 2 a link
+     - 272
+     - ``arrive`` and ``land`` equal to ``s``
+     - 0.10
+   * - ``etu_link_tx``
+     - ``frame_slot``, ``trailer_step``, ``trailer_target``
+     - 1 a link
+     - 17
+     - ``send_frame``
+     - 0.20
+   * - ``etu_link_tx``
+     - ``send_ptr``
+     - 1 a link
+     - 8
+     - ``flush`` or ``send_frame``, ``rst``
+     - 0.20
+   * - ``etu_link_tx``
+     - ``next_new``
+     - 1 a link
+     - 8
+     - ``send_frame`` and not ``resend``, ``rst``
+     - 0.20
+   * - ``etu_link_tx``
+     - ``replay_seq``, ``nak_pending_seq``
+     - 2 a link
+     - 8
+     - ``nak_ok``, ``nak_req``
+     - 0.00
+   * - ``etu_link_tx``
+     - ``last_recv``, ``last_deliv``; ``last_closed``
+     - 2 a link
+     - 16; 8
+     - their load conditions, ``rst``
+     - 0.20; 0.00
+   * - ``etu_link_rx``
+     - ``rw_data`` word ``k``
+     - 4 a link
+     - 64
+     - the word's load condition
+     - 0.20
+   * - ``etu_link_rx``
+     - ``rw_slot``, ``rw_step``, ``rw_target``
+     - 1 a link
+     - 24
+     - ``accept``
+     - 0.20
+   * - ``etu_link_rx``
+     - ``accepted``, ``expect_seq``, ``peer_recv_ack``, ``peer_deliv_ack``, ``rx_closed``, ``peer_nak_seq``
+     - 1 each a link
+     - 8
+     - their load conditions, ``rst`` where they have a reset
+     - 0.00 to 0.20
+   * - ``etu_reorder``
+     - the write count and read slot
+     - 1 each a link
+     - 8
+     - their load conditions, ``rst``
+     - 0.20
+   * - ``etu_merge``
+     - ``read_data``, ``read_target`` of reorder buffer ``p``
+     - 4
+     - 264
+     - ``r1_valid``, ``r1_frame`` and ``r1_link`` equal to ``p``
+     - 0.20
+   * - ``etu_merge``
+     - ``band_data``, ``band_target`` of band ``b``
+     - 2
+     - 264
+     - ``r2_valid``, ``r2_frame`` and ``r2_link[1]`` equal to ``b``
+     - 0.39
+   * - ``etu_merge``
+     - ``queue_data``, ``queue_tag`` of entry ``i``
+     - 5
+     - 276
+     - ``r3_valid`` and ``queue_tail`` equal to ``i``
+     - 0.00 to 0.79, 0.16 on average
+   * - ``etu_barrier``
+     - inbound and outbound scoreboard cell of row ``r`` and peer ``p``
+     - 256
+     - 8
+     - the cell's increment, or its row's clear, ``rst``
+     - 0.01
+   * - ``etu_barrier``
+     - free pointer of peer ``p`` (``step_q``, ``row_q``, ``seq_q``)
+     - 4
+     - 48
+     - ``go``, ``rst``
+     - 0.005
+   * - ``etu_barrier``
+     - retirement pointer and step; ``cur_row_q`` with the inbound offsets; outbound offsets; credit counts; ``delivered``
+     - 1 each
+     - 40; 48; 16; 32; 8
+     - ``retire_go``, ``step_end`` and their load conditions, ``rst``
+     - 0.002 to 0.005
+   * - ``etu_tagger``
+     - ``closed_q``
+     - 1
+     - 8
+     - ``wr_last_q``, ``rst``
+     - 0.005
+   * - ``etu_cdc``
+     - ``rdata_q``
+     - 1
+     - 32
+     - ``strobe``
+     - 0.0001
+
+Groups whose enable depends on an input port in the same cycle stay on the free clock, so that no port budget includes a gate's early edge (``port_step_q`` in ``etu_tagger`` is one).
+The other enabled registers keep their feedback muxes.
+
 etu_tagger
 ==========
 

@@ -23,6 +23,9 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set slvt_share_max 0.32
 
+# Hold-fix cells of the routed block, the bound that release 1.1's analysis set (runs/power-recovery.rst)
+set hold_fix_max 3800
+
 # Manufacturability rules
 set clock_layers {M5 M6}
 set padding_pin_count 5

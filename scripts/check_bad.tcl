@@ -61,6 +61,17 @@ switch -- $case {
     }
     puts "bad: $count [$master getName] added"
   }
+  hold_fix {
+    # Place one unconnected hold buffer more than the bound allows
+    set master [find_master HB4xp67_ASAP7_75t_R]
+    set count [expr {$hold_fix_max + 1}]
+    for {set index 0} {$index < $count} {incr index} {
+      set inst [odb::dbInst_create [block] $master hold[expr {900000 + $index}]]
+      $inst setLocation [$core xMin] [$core yMin]
+      $inst setPlacementStatus PLACED
+    }
+    puts "bad: $count hold buffers added"
+  }
   slvt_share {
     # Swap cells to their SLVT twins until the share is 5 points over the limit
     set cells {}

@@ -138,6 +138,15 @@ if {$cells == 0} {
     [format "%.1f%% (%d SLVT of %d cells)" $share $slvt $cells]
 }
 
+# Hold-fix buffers, which repair_timing names holdN
+set hold_fix 0
+foreach inst [[block] getInsts] {
+  if {[$inst isPlaced] && [regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_fix
+  }
+}
+verdict hold_fix [expr {$hold_fix > $hold_fix_max ? [list "$hold_fix hold-fix cells, over $hold_fix_max"] : {}}] "$hold_fix hold-fix cells"
+
 # Clock layers: each clock net's wire per layer, and every trunk on M5 and M6 apart from pin access
 proc pin_boxes {net} {
   set boxes {}

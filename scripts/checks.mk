@@ -32,7 +32,7 @@ check-layout:
 # Each check must fail on a copy of the database that breaks its rule
 BAD_BASE ?= $(LAYOUT_DB)
 BAD_DIR := $(CHECK_DIR)/bad
-BAD_LAYOUT := utilization slvt_share clock_layers padding reserved_tracks
+BAD_LAYOUT := utilization slvt_share hold_fix clock_layers padding reserved_tracks
 
 check-layout-bad:
 	@mkdir -p $(BAD_DIR)/logs

@@ -5,6 +5,7 @@ The plan was reviewed before design work against the Kedge-ETU block implementat
 Each case below was worked through the plan step by step, and the plan was changed as stated.
 The last column names the test or run that covers the case.
 Cases 25 to 27 were found later, by the flow, the four-state simulation and the bench.
+Cases 28 to 43 come from the review of the clock-gating plan of release 1.3, made before its RTL.
 Bench runs are named by their plusargs (``test=workload``), and the protocol models by their file (``model/link.m``, ``model/pipeline.m``).
 
 .. list-table::
@@ -151,3 +152,83 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
      - medium
      - The barrier drops an increment for a step that has already ended and flags ``ERROR.scoreboard``.
      - ``test=bad_peer``
+   * - 28
+     - An enable path at SS. A gate that clocks 272 flip-flops through a tree of three stages sees the edge about 210 ps before them, and ICGx1 needs 67 to 71 ps of enable setup against 23 to 25 ps at a flip-flop input. The enable then has 693 ps after the launching edge where the feedback mux's select had about 800, and the block's worst setup slack is +14.1 ps. The plan bounded no enable delay.
+     - high
+     - The flow splits every gate into copies that each clock at most 16 neighbouring flip-flops directly, and sizes them to ICGx4_ASAP7_75t_L, so a gate leads its flip-flops by one stage (about 37 ps at SS) and needs 45 to 52 ps of setup. An enable must reach its gate about 880 ps after the launching edge at SS. Enables that miss it are computed a cycle early or left on the free clock.
+     - setup at SS of every gate's enable in the placement and sign-off runs of release 1.3
+   * - 29
+     - Balancing of a deep gated tree. With gates at the leaf level of the parent tree and three stages below each, the tree builder delays every free branch by up to 210 ps to match, so the output ports lose that much and fabric outputs fail by 130 ps.
+     - high
+     - As in case 28, a gate takes the place of a leaf buffer and drives its flip-flops directly, so gated and free branches differ by one stage. The SS insertion delay is reported at each stage against release 1.2's 340 ps.
+     - clock-tree trial of the gated netlist, port budgets at sign-off
+   * - 30
+     - Skew between gated and free flip-flops. The tree builder balances average arrivals at one corner, and ICGx1 slows 2.2 times from FF to SS where a BUFx8 chain slows 1.7 times. The estimate was 70 to 85 ps at SS.
+     - medium
+     - Leaf-level gates of the same threshold voltage as the tree buffers (LVT) leave one short stage to balance. Skew is measured at SS, TT and FF on every run that builds a tree.
+     - own skew check at SS, TT and FF
+   * - 31
+     - Macro clock pins. The flow hangs each macro on the nearest leaf net after the tree is built. A leaf net that drives only gates is one stage early.
+     - medium
+     - A macro is hung only on a leaf net that drives flip-flop clock pins directly.
+     - own skew check over the 18 macro clock pins
+   * - 32
+     - A mode change with ``tclk`` running. A gate latches ``test_mode`` while its clock is low, and no mode times ``test_mode`` against ``tclk``, so a change inside a gate's setup window can clip that group's edge.
+     - medium
+     - ``test_mode`` and ``scan_en`` change only while both clocks are stopped low, as the integration notes state. With the clocks stopped no change can shorten or drop an edge.
+     - ``make scan-sim`` enters and leaves shift with the clocks stopped
+   * - 33
+     - Reset. In the cycle in which ``rst`` rises, a group with a reset value is clocked because its enable includes ``rst``, and a data group loads only if its own load condition holds, as the feedback mux did. The ``tclk`` half of the register crossing is reset by either reset, so its gated groups need that reset in their enables.
+     - none
+     - The rule names each group's own reset.
+     - ``test=reset_tclk``, ``test=reset_pclk``, ``test=reset_cross``, ``make xsim``
+   * - 34
+     - A shift through a chain that mixes gated and free flip-flops at FF. Gated to free comes to about -3 ps of hold, free to gated +25 ps.
+     - none
+     - Hold repair covers shift paths, because the flow leaves ``scan_en`` and ``test_mode`` free.
+     - hold in ``shift`` at FF at sign-off, ``make scan-sim``, the hold-fix count
+   * - 35
+     - Enable hold and glitches. The gate's clock leads its flip-flops, and its latch is closed while the clock is high, so an enable change can't glitch the clock once setup is met. Hold at the gate's enable pin has about 59 ps at FF.
+     - none
+     - 
+     - hold at FF at sign-off
+   * - 36
+     - Latencies. Enables are computed in the same cycle, so the acknowledgment loop stays at 4 cycles and the replay at 8.
+     - none
+     - An enable moved a cycle early (case 28) must keep both within 7 and 10 cycles.
+     - ``test=latency``
+   * - 37
+     - Gates and ports. No enable depends on an input port in the same cycle, so no input budget includes a gate's early edge.
+     - none
+     - 
+     - port budgets at sign-off
+   * - 38
+     - Power target. The 16.40 mW came from gating every enable, and the model charged a gate's clock pin (2.2 fF) as one flip-flop's (0.46 fF), about 0.8 uW too little a gate. The buffers that balance the tree are left out.
+     - low
+     - The saving is derived again with the gates that the flow builds (copies of at most 16 flip-flops, ICGx4_ASAP7_75t_L) and their clock pins, and the target is set from it. The balancing buffers are counted in the tree's power on the routed block.
+     - ``make gating-table``, power at TT at sign-off
+   * - 39
+     - The group table listed 366 gates over 9,232 flip-flops, against 389 over 8,964 in the text, and one queue entry is written in 79% of cycles.
+     - low
+     - The table is taken again from the gated RTL. The duty rule applies to a group as a whole, and the egress queue (16% on average) is one group.
+     - ``make gating-table`` on the gated RTL
+   * - 40
+     - Clock layers. The plan called a net that reaches only gates a trunk, but its rule named only tree cells.
+     - low
+     - Clock gates are tree cells for layer assignment and for the check, which walks through them already. The gate's pins are within the 0.32 um reach.
+     - clock-layer check and its bad input on the gated block
+   * - 41
+     - Test. ``SE`` is tied to ``test_mode``, so every gate is open in a capture cycle and scan can't observe the enables.
+     - low
+     - None. The specification ties the gates to ``test_mode`` and defines only the shift mode, and no ATPG runs on the block. The enables are covered by the functional testbench on the RTL and the netlists.
+     - every bench run on RTL and netlists
+   * - 42
+     - Drive. ICGx1 driving 8 flip-flops gives about 100 ps of clock slew at SS and adds about 7 ps of clock-to-output delay, and the platform bars ICG cells from repair.
+     - low
+     - The flow sizes every gate to ICGx4_ASAP7_75t_L (27 ps and 26 ps of slew at TT into 11.5 fF), as in case 28.
+     - clock slew at sign-off
+   * - 43
+     - Simulation and equivalence. A gated clock that the model delays by a delta cycle or a nonblocking assignment would let gated flip-flops sample new values.
+     - none
+     - The gate's model drives its output by a continuous assignment. The synthesized netlist holds the RTL's gates, and the copies and sizing of the flow change no function.
+     - ``make xsim``, gate-level runs and equivalence at sign-off

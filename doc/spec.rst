@@ -397,22 +397,30 @@ The other 82 enables would save about 0.8 mW together, too little for the gates,
 The groups are listed by unit in the unit descriptions.
 The macros, the ``pclk`` registers, both synchronizers and the registers that load in every cycle stay on the free clock.
 
-Each gate is an ``etu_clock_gate`` (ICGx1) next to its registers in the RTL, and its output clocks only that group, which then has no feedback mux.
-The gate latches its enable while ``tclk`` is low and passes the next rising edge only if the latched enable or ``test_mode`` is high, so a change of either can never shorten a clock pulse.
+Each gate is an ``etu_clock_gate`` next to its registers in the RTL, and its output clocks only that group, which then has no feedback mux.
+The gate latches its enable while ``tclk`` is low and passes the next rising edge only if the latched enable or ``test_mode`` is high.
 Gates are never cascaded.
 
-A gate's enable is the group's load condition, and for a group with a reset value it is the load condition or ``rst``, so that the synchronous reset reaches every flip-flop in every reset cycle.
+After global placement the flow splits each gate that clocks more than 16 flip-flops into copies, each clocking at most 16 neighbouring flip-flops, and sizes every gate to ICGx4_ASAP7_75t_L.
+A gate then takes the place of a leaf buffer and drives its flip-flops directly, with 27 ps of delay and 26 ps of slew at TT into 11.5 fF, against 26 ps and 18 ps for a BUFx8 leaf.
+The wrapper keeps ICGx1_ASAP7_75t_R, the cell that the testbench models, and the copies and sizing change no function.
+
+A gate's enable is the group's load condition, and for a group with a reset value it is the load condition or the group's own reset, so that the synchronous reset reaches every flip-flop in every reset cycle.
 In the first cycle after a reset the enables come from registers that have just been reset, and load exactly when the free-running registers with feedback muxes would have loaded.
 Enables are computed in the same cycle from register outputs, never from an input port, so no latency changes (the acknowledgment loop stays at 4 cycles and the replay at 8).
-The gate's clock pin sees the edge earlier than its flip-flops by the gate's delay and any buffers below it, so its enable has that much less of the cycle.
+
+The gate's clock pin sees the edge one gate delay (about 40 ps at SS) before its flip-flops, and the gate needs 45 to 52 ps of enable setup.
+An enable must therefore arrive about 880 ps after the launching edge at SS with the 30 ps setup uncertainty, where a flip-flop input has 946 ps.
+An enable that misses this at placement is computed a cycle early or its group stays on the free clock.
 The enable's setup and hold at the gate are timed like any other path, with the same uncertainty and derates and no exception.
 
 In ``shift`` mode ``test_mode`` opens every gate, so every flip-flop sees every edge and the chains shift through gated registers as through free ones.
+``test_mode`` and ``scan_en`` must change only while both clocks are stopped low, because no mode times ``test_mode`` against ``tclk`` at the gates.
 
-The tree builder takes each gate's clock pin as a sink of the ``tclk`` tree, builds a tree below each gate, and balances gated and free branches with delay buffers.
+The tree builder takes each gate's clock pin as a sink of the ``tclk`` tree and balances gated and free branches with delay buffers.
+A macro is hung only on a leaf net that drives flip-flop clock pins directly.
 The skew target covers every ``tclk`` flip-flop and macro clock pin, gated or not.
-A net between the clock port and the gates that reaches no register or macro clock pin is a trunk and routes on M5 and M6, as is a net below a gate that drives only tree cells.
-A gate's output net that reaches flip-flops is a leaf.
+Clock gates are tree cells for the clock-layer rule, so a net that reaches only gates and buffers is a trunk and routes on M5 and M6, and a gate's output net is a leaf.
 
 Pipeline and latency
 ====================
@@ -470,7 +478,7 @@ The flow removes those tracks from the routing grid and puts an obstruction over
 M7 carries only via landings between M6 and M8, on free tracks.
 Every cell with five or more signal pins, counted from the LEF, scan flops included, gets one site of padding on each side.
 Clock nets above the leaf level route on M5 and M6.
-Such a trunk is any net from a clock port or a tree cell that reaches only tree cells, the dummy loads of the tree included.
+Such a trunk is any net from a clock port or a tree cell that reaches only tree cells (buffers, inverters and clock gates), the dummy loads of the tree included.
 Its only wire below M5 is the via stack at each of its pins (M4 at a clock port, M1 at a cell).
 The stack's reach beyond the pin is set by the clock cells' pins and the kit's rules, as the table shows, and comes to 0.32 um.
 The worst place for a pin is under the middle of an M5 strap pair, from where the stack climbs on the nearer side of the pair.

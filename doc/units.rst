@@ -44,7 +44,8 @@ Clock gates
 
 Each unit that holds a gated register group takes ``test_mode`` as an input and passes it to the ``test_mode`` pin of each of its ``etu_clock_gate`` instances.
 A gate is named after its group (``u_slot_gate`` clocks ``slot_data``, ``slot_step`` and ``slot_target`` of one slot) and drives only that group.
-An enable marked with ``rst`` is the load condition or the unit's reset.
+An enable marked with ``rst`` is the load condition or the group's own reset.
+The duty rule applies to a group as a whole, so the egress queue is gated although one of its entries is written in most cycles.
 The duties are those of release 1.2's workload run (``runs/clock-gating.rst``).
 
 .. list-table:: Gated register groups

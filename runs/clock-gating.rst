@@ -159,6 +159,28 @@ The saving of a gated flip-flop is its clock-only power and its share of the lea
 
 Gating every enabled group at its measured duty saves 17.067 mW gross, less 0.664 mW in the gates, so 16.402 mW net at TT on the workload (the enables column counts a shared enable once in each group that uses it).
 That is more than the 5 mW below which gating would not be pursued, so the work goes on.
+
+The review of the plan (design review cases 28 and 38) found that this charged one ICGx1 per enable and its clock pin as one flip-flop's.
+The flow instead builds copies of at most 16 flip-flops, sized to ICGx4_ASAP7_75t_L, whose clock pin is 2.27 fF against a flip-flop's 0.46 fF.
+Run gating-982725d repeats the table with that gate (``make gating-table``, defaults ``GATING_GATE_UW = 2.03``, ``GATING_OPEN_UW = 1.44``, ``GATING_SINKS = 16``):
+
+.. list-table:: Gate model, TT
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Gate internal power
+     - 0.376 uW closed, 1.818 uW open
+     - ``scripts/gating_gate_power.tcl`` with ICGx4_ASAP7_75t_L
+   * - Leaf share of the gate's clock pin
+     - 1.65 uW
+     - the mean leaf share of 0.76 uW less a flip-flop pin's 0.23 uW (0.46 fF at 0.7 V and 1 GHz), plus the gate pin's 1.11 uW (2.27 fF)
+   * - Gates
+     - 951
+     - one for every 16 flip-flops of an enable, rounded up, over every enabled group
+
+With these, gating every enabled group saves 17.067 mW gross, less 2.232 mW in 951 gates, so 14.835 mW net at TT.
 The model leaves out the feedback muxes that the gates replace, the buffers that the tree builder adds to balance gated and free branches, and any change in the upper tree.
 
 Targets of release 1.3
@@ -171,8 +193,8 @@ Targets of release 1.3
      - Value
      - Derivation
    * - Power at TT on the workload
-     - at most 141.65 mW
-     - release 1.2's 149.85 mW less the larger of 5 mW and half of the 16.40 mW derived above
+     - at most 142.43 mW
+     - release 1.2's 149.85 mW less the larger of 5 mW and half of the 14.835 mW derived with the flow's gates
    * - Placed cells
      - at most 81,424
      - fewer than release 1.2's 81,425

@@ -72,8 +72,10 @@ check-layout-bad:
 # table and clock nets of a signed-off block (GATING_SIGNOFF: its signoff output folder)
 GATING_DIR ?= build/gating
 GATING_SIGNOFF ?= build/signoff/etu
-GATING_GATE_UW ?= 1.216
-GATING_OPEN_UW ?= 0.674
+GATING_GATE_MASTER ?= ICGx4_ASAP7_75t_L
+GATING_GATE_UW ?= 2.03
+GATING_OPEN_UW ?= 1.44
+GATING_SINKS ?= 16
 
 .PHONY: gating-table
 
@@ -82,7 +84,7 @@ gating-table:
 	GATING_DIR=$(GATING_DIR) ETU_RTL="$(ETU_RTL)" yosys -q -c scripts/gating_regs.tcl > $(GATING_DIR)/yosys.log 2>&1 \
 	  || { tail -20 $(GATING_DIR)/yosys.log; exit 1; }
 	python3 scripts/gating_duty.py instrument $(GATING_DIR)
-	GATING_DIR=$(GATING_DIR) sta -no_init -exit scripts/gating_gate_power.tcl 2>&1 | grep '^gate duty'
+	GATING_DIR=$(GATING_DIR) GATING_GATE_MASTER=$(GATING_GATE_MASTER) sta -no_init -exit scripts/gating_gate_power.tcl 2>&1 | grep '^gate '
 	$(TB_VERILATOR) --Mdir $(GATING_DIR)/obj $(GATING_DIR)/etu_counted.v $(TB_MODELS) $(TB_BENCH) > $(GATING_DIR)/build.log 2>&1 \
 	  || { tail -20 $(GATING_DIR)/build.log; exit 1; }
 	$(GATING_DIR)/obj/bench +test=workload +period_ns=1 +verilator+seed+1 > $(GATING_DIR)/workload.log 2>&1
@@ -90,5 +92,5 @@ gating-table:
 	ETU_ODB=$(GATING_SIGNOFF)/layout/final.odb ETU_OUT=$(GATING_DIR)/clock_nets.tsv \
 	  openroad -no_init -threads 4 -exit scripts/gating_clock_nets.tcl > $(GATING_DIR)/clock_nets.log 2>&1
 	python3 scripts/gating_duty.py table $(GATING_DIR) $(GATING_DIR)/workload.log $(GATING_SIGNOFF)/power/instances.tsv \
-	  $(GATING_DIR)/clock_nets.tsv $(GATING_GATE_UW) $(GATING_OPEN_UW) > $(GATING_DIR)/table.tsv
+	  $(GATING_DIR)/clock_nets.tsv $(GATING_GATE_UW) $(GATING_OPEN_UW) $(GATING_SINKS) > $(GATING_DIR)/table.tsv
 	tail -1 $(GATING_DIR)/table.tsv

@@ -6,12 +6,13 @@ gating_duty.py instrument DIR
     reads DIR/regs.json and DIR/etu_flat.v (scripts/gating_regs.tcl) and writes DIR/etu_counted.v, the same
     netlist with one counter for each distinct load enable of a tclk flop, printed when the run ends, and
     DIR/bits.tsv, each flop bit with every name it has, its group, type, clock and enable counter
-gating_duty.py table DIR LOG INSTANCES CLOCK_NETS GATE_UW OPEN_UW
+gating_duty.py table DIR LOG INSTANCES CLOCK_NETS GATE_UW OPEN_UW SINKS
     joins DIR/bits.tsv, the counts in the run's LOG, signoff's power table (power/instances.tsv) and the clock
     nets of the routed block (scripts/gating_clock_nets.tcl), and prints one row per register group: bits,
     enabled bits, enables, duty, flop power, the flops' share of their leaf buffers and leaf nets, and the
-    saving of one gate per enable at the group's duty net of the gates' power: GATE_UW microwatt per gate when
-    closed (its clock pin and its share of the leaf that feeds it) plus OPEN_UW times its duty
+    saving at the group's duty net of the gates' power, with one gate for every SINKS flip-flops of an enable
+    (the flow splits larger gates): GATE_UW microwatt per gate when closed (its clock pin and its share of the
+    leaf that feeds it) plus OPEN_UW times its duty
 
 A flop's enable is the condition under which its clock edge can change it: EN for $dffe and $sdffce, EN or the
 synchronous clear for $sdffe (the clear wins over EN there); $dff and $sdff load every cycle. The saving of a
@@ -120,7 +121,7 @@ def instrument(folder):
     print(f"gating_duty: {len(rows)} flop bits in {len({r[4] for r in rows})} cells, {len(enables)} distinct tclk enables")
 
 
-def table(folder, log, instances, clock_nets, gate_uw, open_uw):
+def table(folder, log, instances, clock_nets, gate_uw, open_uw, sinks_per_gate):
     try:
         bits = list(csv.DictReader(open(f"{folder}/bits.tsv"), delimiter="\t"))
         text = open(log).read()
@@ -170,7 +171,7 @@ def table(folder, log, instances, clock_nets, gate_uw, open_uw):
         else:
             key, index = (row["group"], row["clock"]), int(row["enable"])
         g = groups.setdefault(key, {"bits": 0, "enabled": 0, "off": 0.0, "flop": 0.0, "leaf": 0.0,
-                                    "enables": set(), "kinds": set()})
+                                    "enables": set(), "kinds": set(), "per_enable": collections.Counter()})
         g["bits"] += 1
         g["flop"] += watts(plain, "total_w")
         g["leaf"] += leaf
@@ -183,19 +184,21 @@ def table(folder, log, instances, clock_nets, gate_uw, open_uw):
             g["enabled"] += 1
             g["off"] += (1 - duty) * (clock_only + leaf)
             g["enables"].add((index, duty))
+            g["per_enable"][(index, duty)] += 1
     if [u for u in unmatched if not u.startswith("_")]:
         fail(f"{len(unmatched)} flops match no RTL bit, such as {unmatched[:3]}")
     print(f"# workload cycles {cycles}; clock-only flop power {clock_only * 1e6:.4f} uW (median of {len(quiet)} flops "
-          f"whose output never switches); gate {gate_uw:.3f} uW closed + {open_uw:.3f} uW x duty")
-    print("group\tclock\tbits\tenabled_bits\tenables\tduty\tflop_mw\tleaf_mw\tgross_saving_mw\tgate_mw\tnet_saving_mw\ttypes")
+          f"whose output never switches); gate {gate_uw:.3f} uW closed + {open_uw:.3f} uW x duty, {sinks_per_gate} flops a gate")
+    print("group\tclock\tbits\tenabled_bits\tgates\tduty\tflop_mw\tleaf_mw\tgross_saving_mw\tgate_mw\tnet_saving_mw\ttypes")
     total = collections.Counter()
     for (group, clock), g in sorted(groups.items(), key=lambda kv: -kv[1]["off"]):
         duty = (sum(d for _, d in g["enables"]) / len(g["enables"])) if g["enables"] else 1.0
-        gates = sum((gate_uw + open_uw * d) * 1e-6 for _, d in g["enables"])
+        count = sum(-(-n // sinks_per_gate) for n in g["per_enable"].values())
+        gates = sum(-(-n // sinks_per_gate) * (gate_uw + open_uw * d) * 1e-6 for (_, d), n in g["per_enable"].items())
         net = g["off"] - gates
         total.update({"bits": g["bits"], "enabled": g["enabled"], "flop": g["flop"], "leaf": g["leaf"],
-                      "gross": g["off"], "gates": gates, "net": net, "count": len(g["enables"])})
-        print(f"{group}\t{clock}\t{g['bits']}\t{g['enabled']}\t{len(g['enables'])}\t{duty:.4f}\t{g['flop'] * 1e3:.3f}\t"
+                      "gross": g["off"], "gates": gates, "net": net, "count": count})
+        print(f"{group}\t{clock}\t{g['bits']}\t{g['enabled']}\t{count}\t{duty:.4f}\t{g['flop'] * 1e3:.3f}\t"
               f"{g['leaf'] * 1e3:.3f}\t{g['off'] * 1e3:.3f}\t{gates * 1e3:.3f}\t{net * 1e3:.3f}\t{','.join(sorted(g['kinds']))}")
     print(f"total\t\t{total['bits']}\t{total['enabled']}\t{total['count']}\t\t{total['flop'] * 1e3:.3f}\t"
           f"{total['leaf'] * 1e3:.3f}\t{total['gross'] * 1e3:.3f}\t{total['gates'] * 1e3:.3f}\t{total['net'] * 1e3:.3f}\t")
@@ -204,7 +207,7 @@ def table(folder, log, instances, clock_nets, gate_uw, open_uw):
 if __name__ == "__main__":
     if len(sys.argv) == 3 and sys.argv[1] == "instrument":
         instrument(sys.argv[2])
-    elif len(sys.argv) == 8 and sys.argv[1] == "table":
-        table(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]), float(sys.argv[7]))
+    elif len(sys.argv) == 9 and sys.argv[1] == "table":
+        table(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5], float(sys.argv[6]), float(sys.argv[7]), int(sys.argv[8]))
     else:
         fail(__doc__)

@@ -15,7 +15,7 @@ apply_clock_layers
 apply_padding
 set_dont_use $dont_use
 
-# Nets below a root that drive registers, through the tree's own buffers
+# Nets below a root that drive flip-flops, through the tree's own buffers
 proc leaf_clock_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -34,7 +34,8 @@ proc leaf_clock_nets {root} {
         if {$output ne "NULL"} {
           lappend pending $output
         }
-      } else {
+      } elseif {![string match ICG* [$master getName]]} {
+        # A macro hangs only on a leaf that clocks flip-flops directly, since a gate is one stage early
         set leaf 1
       }
     }

@@ -46,6 +46,10 @@ set channel_share {west 0.30 ch0 0.27 mid 0.06 ch1 0.27 east 0.10}
 
 # Scan
 set chain_limit 1000
+
+# Clock gates at the leaf level: copies of at most 16 flip-flops, each driving them like a BUFx8 leaf
+set gate_sinks 16
+set gate_master ICGx4_ASAP7_75t_L
 set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement

@@ -162,7 +162,7 @@ That is more than the 5 mW below which gating would not be pursued, so the work 
 
 The review of the plan (design review cases 28 and 38) found that this charged one ICGx1 per enable and its clock pin as one flip-flop's.
 The flow instead builds copies of at most 16 flip-flops, sized to ICGx4_ASAP7_75t_L, whose clock pin is 2.27 fF against a flip-flop's 0.46 fF.
-Run gating-982725d repeats the table with that gate (``make gating-table``, defaults ``GATING_GATE_UW = 2.03``, ``GATING_OPEN_UW = 1.44``, ``GATING_SINKS = 16``):
+Run gating-757b7d8 repeats the table with that gate (``make gating-table``, defaults ``GATING_GATE_UW = 2.03``, ``GATING_OPEN_UW = 1.44``, ``GATING_SINKS = 16``):
 
 .. list-table:: Gate model, TT
    :header-rows: 1

@@ -76,6 +76,13 @@ def instrument(folder):
             fail(f"bit {bit} has no name")
         return best[bit][1]
 
+    # Clock gates: a flip-flop behind one is enabled by the gate's ENA
+    gates = {}
+    for cell_name, cell in module["cells"].items():
+        if cell["type"].startswith("ICG"):
+            conn = cell["connections"]
+            gates[conn["GCLK"][0]] = (conn["CLK"][0], conn["ENA"][0], cell_name)
+
     enables = {}
     rows = []
     for cell_name, cell in sorted(module["cells"].items()):
@@ -85,7 +92,11 @@ def instrument(folder):
         if kind not in ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"):
             fail(f"unknown flop type {kind} of {cell_name}")
         conn = cell["connections"]
-        clock = "tclk" if conn["CLK"][0] == tclk else best.get(conn["CLK"][0], (0, "", "?"))[2]
+        clock_bit = conn["CLK"][0]
+        gated = ""
+        if clock_bit in gates:
+            clock_bit, gate_enable, gated = gates[clock_bit]
+        clock = "tclk" if clock_bit == tclk else best.get(clock_bit, (0, "", "?"))[2]
         expr = "1"
         if kind in ("$dffe", "$sdffe", "$sdffce"):
             pol = int(cell["parameters"]["EN_POLARITY"], 2)
@@ -93,6 +104,9 @@ def instrument(folder):
             if kind == "$sdffe":
                 spol = int(cell["parameters"]["SRST_POLARITY"], 2)
                 expr = f"({expr}) || ({'' if spol else '!'}{ref(conn['SRST'][0])})"
+        if gated:
+            expr = ref(gate_enable) if expr == "1" else f"({ref(gate_enable)}) && ({expr})"
+            kind = "gated " + kind
         index = -1
         if expr != "1" and clock == "tclk":
             index = enables.setdefault(expr, len(enables))

@@ -5,7 +5,7 @@ The plan was reviewed before design work against the Kedge-ETU block implementat
 Each case below was worked through the plan step by step, and the plan was changed as stated.
 The last column names the test or run that covers the case.
 Cases 25 to 27 were found later, by the flow, the four-state simulation and the bench.
-Cases 28 to 43 come from the review of the clock-gating plan of release 1.3, made before its RTL.
+Cases 28 to 43 come from the review of the clock-gating plan of release 1.3, made before its RTL, and case 44 from the testbench on the gated RTL.
 Bench runs are named by their plusargs (``test=workload``), and the protocol models by their file (``model/link.m``, ``model/pipeline.m``).
 
 .. list-table::
@@ -173,7 +173,7 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
      - A macro is hung only on a leaf net that drives flip-flop clock pins directly.
      - own skew check over the 18 macro clock pins
    * - 32
-     - A mode change with ``tclk`` running. A gate latches ``test_mode`` while its clock is low, and no mode times ``test_mode`` against ``tclk``, so a change inside a gate's setup window can clip that group's edge.
+     - A mode change with ``tclk`` running. A gate latches its test input while its clock is low, and no mode times that input against ``tclk``, so a change inside a gate's setup window can clip that group's edge.
      - medium
      - ``test_mode`` and ``scan_en`` change only while both clocks are stopped low, as the integration notes state. With the clocks stopped no change can shorten or drop an edge.
      - ``make scan-sim`` enters and leaves shift with the clocks stopped
@@ -220,7 +220,7 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
    * - 41
      - Test. ``SE`` is tied to ``test_mode``, so every gate is open in a capture cycle and scan can't observe the enables.
      - low
-     - None. The specification ties the gates to ``test_mode`` and defines only the shift mode, and no ATPG runs on the block. The enables are covered by the functional testbench on the RTL and the netlists.
+     - ``SE`` follows ``scan_en`` (case 44), so in capture each gate follows its enable. No ATPG runs on the block, so the coverage of the enables is not measured.
      - every bench run on RTL and netlists
    * - 42
      - Drive. ICGx1 driving 8 flip-flops gives about 100 ps of clock slew at SS and adds about 7 ps of clock-to-output delay, and the platform bars ICG cells from repair.
@@ -232,3 +232,8 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
      - none
      - The gate's model drives its output by a continuous assignment. The synthesized netlist holds the RTL's gates, and the copies and sizing of the flow change no function.
      - ``make xsim``, gate-level runs and equivalence at sign-off
+   * - 44
+     - With ``SE`` on ``test_mode``, ``test=reset_tclk`` raises ``test_mode`` with ``scan_en`` low and traffic running, as the reset bypass allows. Every gate then opens, the gated registers, which have no feedback mux, load in every cycle, and the received acknowledgments and ``fab_run_limit`` go back (10 of 11 runs passed).
+     - high
+     - ``SE`` follows ``scan_en``, which is high exactly in ``shift``. Every run passes.
+     - ``test=reset_tclk``, every bench run, ``make scan-sim``

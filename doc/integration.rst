@@ -255,7 +255,8 @@ Test
 ====
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, and mode ``func`` holds both at 0.
-``test_mode`` opens every clock gate and takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly.
+``scan_en`` opens every clock gate, and ``test_mode`` takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly and each gated register group is clocked only on its enable.
+Change ``test_mode`` and ``scan_en`` only while both clocks are stopped low, because the clock gates latch ``scan_en`` while their clock is low and no view times it against ``tclk``.
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
 .. list-table:: Scan chains, from ``make scan-sim`` in run signoff-e105a36

@@ -384,7 +384,7 @@ Modes
 -----
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
-``test_mode`` opens every clock gate and bypasses both reset synchronizers, so the reset pins reach the flip-flops directly.
+``scan_en`` opens every clock gate, and ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly.
 The ``tclk`` flip-flops are split into chains of at most 1,000 flip-flops, and the ``pclk`` flip-flops form the last chain.
 In ``func`` mode ``scan_en`` and ``test_mode`` are low.
 
@@ -392,13 +392,13 @@ Clock gating
 ------------
 
 A ``tclk`` register group is clocked through its own clock gate when its load enable covers at least 8 flip-flops and is active in less than half of the cycles of the bench's workload.
-Measured on release 1.2 (``runs/clock-gating.rst``), that gives 389 gates over 8,964 of the 12,478 flip-flops, and a saving of about 15.6 mW at TT, out of the 16.4 mW that gating every enabled group would save.
-The other 82 enables would save about 0.8 mW together, too little for the gates, enable paths and tree branches that they would add.
+Measured on release 1.2 (``runs/clock-gating.rst``), the RTL then holds 367 gates over 9,232 flip-flops, which the flow splits into about 745 gates, for a saving of about 14.6 mW at TT, out of the 14.8 mW that gating every enabled group would save.
+The other 87 enables, over 2,066 flip-flops, keep their feedback muxes, because they cover fewer than 8 flip-flops, are active in most cycles or depend on an input port.
 The groups are listed by unit in the unit descriptions.
 The macros, the ``pclk`` registers, both synchronizers and the registers that load in every cycle stay on the free clock.
 
 Each gate is an ``etu_clock_gate`` next to its registers in the RTL, and its output clocks only that group, which then has no feedback mux.
-The gate latches its enable while ``tclk`` is low and passes the next rising edge only if the latched enable or ``test_mode`` is high.
+The gate latches its enable while ``tclk`` is low and passes the next rising edge only if the latched enable or ``scan_en`` is high.
 Gates are never cascaded.
 
 After global placement the flow splits each gate that clocks more than 16 flip-flops into copies, each clocking at most 16 neighbouring flip-flops, and sizes every gate to ICGx4_ASAP7_75t_L.
@@ -414,8 +414,9 @@ An enable must therefore arrive about 880 ps after the launching edge at SS with
 An enable that misses this at placement is computed a cycle early or its group stays on the free clock.
 The enable's setup and hold at the gate are timed like any other path, with the same uncertainty and derates and no exception.
 
-In ``shift`` mode ``test_mode`` opens every gate, so every flip-flop sees every edge and the chains shift through gated registers as through free ones.
-``test_mode`` and ``scan_en`` must change only while both clocks are stopped low, because no mode times ``test_mode`` against ``tclk`` at the gates.
+In ``shift`` mode ``scan_en`` opens every gate, so every flip-flop sees every edge and the chains shift through gated registers as through free ones.
+The gates follow ``scan_en`` rather than ``test_mode``, because the reset bypass must leave the function unchanged while ``scan_en`` is low (``test=reset_tclk`` runs traffic with ``test_mode`` high), and because a capture cycle then clocks each group only on its enable, so scan observes the enables.
+``test_mode`` and ``scan_en`` must change only while both clocks are stopped low, because no mode times ``scan_en`` against ``tclk`` at the gates.
 
 The tree builder takes each gate's clock pin as a sink of the ``tclk`` tree and balances gated and free branches with delay buffers.
 A macro is hung only on a leaf net that drives flip-flop clock pins directly.

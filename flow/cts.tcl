@@ -28,7 +28,7 @@ proc leaf_clock_nets {root} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {[$master getName] in $::clock_buffers || [$master getName] eq $::clock_root_buffer} {
+      if {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
         # Dummy loads that balance the tree drive nothing
         set output [[[$iterm getInst] findITerm Y] getNet]
         if {$output ne "NULL"} {
@@ -55,9 +55,90 @@ foreach inst [macro_insts] {
   $iterm disconnect
 }
 
+# Stand flip-flops in for each clock gate while the tree is built, so that the gates' clock pins are clustered
+# and balanced with the flip-flops as leaf sinks. Without them the tree builder gives the gates a tree of their
+# own, as it does for macros, and builds another below each gate. A gate's clock pin loads its leaf as much as
+# five flip-flops (2.27 fF against 0.49 fF), so five stand at each gate.
+set stand_master [[ord::get_db] findMaster $gate_stand_in]
+set stand_ins {}
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  lassign [$inst getLocation] x y
+  set stands {}
+  for {set index 0} {$index < $gate_stand_ins} {incr index} {
+    set stand [odb::dbInst_create [block] $stand_master "[$inst getName]_stand_in_$index"]
+    $stand setLocation $x $y
+    $stand setPlacementStatus PLACED
+    [$stand findITerm CLK] connect $net
+    lappend stands $stand
+  }
+  $clock disconnect
+  lappend stand_ins $inst $stands
+}
+
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 report_cts
+
+# Put each gate on the leaf that holds most of its stand-ins
+set split 0
+foreach {inst stands} $stand_ins {
+  set votes {}
+  foreach stand $stands {
+    set net [[$stand findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict incr votes [$net getName]
+    }
+  }
+  if {[dict size $votes] == 0} {
+    error "the stand-ins of [$inst getName] are on no clock net"
+  }
+  set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+  if {[dict size $votes] > 1} {
+    incr split
+  }
+  foreach stand $stands {
+    odb::dbInst_destroy $stand
+  }
+  [$inst findITerm CLK] connect [[block] findNet $best]
+}
+puts "clock: [expr {[llength $stand_ins] / 2}] gates on the leaves of their stand-ins ($gate_stand_ins $gate_stand_in each), $split with stand-ins on more than one leaf"
+estimate_parasitics -placement
+
+# Give the free flip-flops of each tclk leaf a buffer of a gate's delay, so that gated and free flip-flops sit
+# one stage below the leaves alike.
+set balanced 0
+set moved 0
+foreach net [leaf_clock_nets [[block] findNet tclk]] {
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -of_objects [get_nets [list [$net getName]]]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_clock] \
+        && [string match {[DS]DF*} [get_property $cell ref_name]]} {
+      lappend loads $pin
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  set master [expr {[llength $loads] > $gate_balance_loads ? $gate_macro_buffer : $gate_balance_buffer}]
+  insert_buffer -buffer_cell $master -net [get_nets [list [$net getName]]] -load_pins $loads \
+    -location [list [um $x] [um $y]] -buffer_name clkbal -net_name clkbal_net
+  incr balanced
+  incr moved [llength $loads]
+}
+puts "clock: $balanced balancing buffers before $moved free flip-flops ($gate_balance_buffer up to $gate_balance_loads of them, else $gate_macro_buffer)"
 
 # Hang each macro on the nearest leaf buffer of its own tree
 foreach {iterm root} $macro_clocks {
@@ -76,6 +157,10 @@ foreach {iterm root} $macro_clocks {
     }
   }
   $iterm connect $best
+  set driver [[$best getFirstOutput] getInst]
+  if {[string match clkbal* [$driver getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster $gate_macro_buffer]
+  }
   puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its buffer"
 }
 

@@ -1,21 +1,22 @@
 # Clock gates of etu
 
-# Cut a list of {iterm x y} into location groups of at most $limit, splitting across the wider span
-proc location_groups {sinks limit} {
+# Cut a list of {iterm x y} into location groups of at most $limit sinks within $span (half perimeter, in DBU),
+# splitting across the wider side
+proc location_groups {sinks limit span} {
   set count [llength $sinks]
-  if {$count <= $limit} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
-  set parts [expr {($count + $limit - 1) / $limit}]
-  set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [location_groups [lrange $sorted 0 $first-1] $limit] \
-                 [location_groups [lrange $sorted $first end] $limit]]
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set first [expr {max(1, int(round(double($count) * ($parts / 2) / $parts)))}]
+  return [concat [location_groups [lrange $sorted 0 $first-1] $limit $span] \
+                 [location_groups [lrange $sorted $first end] $limit $span]]
 }
 
 # Centre of a location group
@@ -29,9 +30,9 @@ proc group_centre {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
-# Split every clock gate into copies that each clock at most $limit neighbouring sinks, size them to $master_name
-# and place each at the centre of its sinks. Every copy shares the gate's clock, enable and test inputs.
-proc split_clock_gates {limit master_name} {
+# Split every clock gate into copies that each clock at most $limit sinks within $span_um, size them to
+# $master_name and place each at the centre of its sinks. Every copy shares the gate's clock, enable and test inputs.
+proc split_clock_gates {limit span_um master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name"
@@ -63,7 +64,7 @@ proc split_clock_gates {limit master_name} {
       error "[$gate getName] clocks nothing"
     }
     incr sinks_total [llength $sinks]
-    set groups [location_groups $sinks $limit]
+    set groups [location_groups $sinks $limit [dbu $span_um]]
 
     # Keep the first group on the gate and give each other group a copy
     set number 0
@@ -90,5 +91,5 @@ proc split_clock_gates {limit master_name} {
       incr number
     }
   }
-  puts "clock gates: [llength $gates] gates sized to $master_name, $copies copies added, $sinks_total sinks, at most $limit a gate"
+  puts "clock gates: [llength $gates] gates sized to $master_name, $copies copies added, $sinks_total sinks, at most $limit a gate within $span_um um"
 }

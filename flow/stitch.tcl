@@ -12,5 +12,5 @@ read_db [stage_db 3_1_global]
 stitch_scan_chains
 
 # Split the clock gates by location, now that the flip-flops are placed
-split_clock_gates $gate_sinks $gate_master
+split_clock_gates $gate_sinks $gate_span $gate_master
 save_stage 3_2_scan

@@ -232,6 +232,7 @@ module etu #(
     .pclk_rst           (pclk_rst),
     .tclk               (tclk),
     .tclk_rst           (tclk_rst),
+    .scan_en            (scan_en),
     .start              (cdc_start),
     .addr               (cdc_addr),
     .write              (cdc_write),
@@ -266,6 +267,7 @@ module etu #(
   ) u_tagger (
     .clk               (tclk),
     .rst               (tclk_rst),
+    .scan_en           (scan_en),
     .fab_tx_valid      (fab_tx_valid),
     .fab_tx_ready      (fab_tx_ready),
     .fab_tx_frame      (fab_tx_frame),
@@ -316,6 +318,7 @@ module etu #(
     etu_link_tx u_link_tx (
       .clk            (tclk),
       .rst            (tclk_rst),
+      .scan_en        (scan_en),
       .enable         (peer_enable[n]),
       .tx_data        (link_tx_data[n]),
       .tx_valid       (link_tx_valid[n]),
@@ -357,6 +360,7 @@ module etu #(
     ) u_link_rx (
       .clk            (tclk),
       .rst            (tclk_rst),
+      .scan_en        (scan_en),
       .enable         (peer_enable[n]),
       .rx_data        (link_rx_data[n]),
       .rx_valid       (link_rx_valid[n]),
@@ -406,6 +410,7 @@ module etu #(
   etu_merge u_merge (
     .clk           (tclk),
     .rst           (tclk_rst),
+    .scan_en       (scan_en),
     .peer_enable   (peer_enable),
     .cnt           (cnt),
     .rx_closed     (rx_closed),
@@ -435,6 +440,7 @@ module etu #(
   ) u_barrier (
     .clk            (tclk),
     .rst            (tclk_rst),
+    .scan_en        (scan_en),
     .peer_enable    (peer_enable),
     .sb_inc_valid   (sb_inc_valid),
     .sb_inc_peer    (sb_inc_peer),

@@ -3,14 +3,14 @@
 module etu_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gated_clk
 );
 
   ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (test_mode),
+    .SE   (scan_en),
     .GCLK (gated_clk)
   );
 

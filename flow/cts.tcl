@@ -140,7 +140,10 @@ foreach net [leaf_clock_nets [[block] findNet tclk]] {
 }
 puts "clock: $balanced balancing buffers before $moved free flip-flops ($gate_balance_buffer up to $gate_balance_loads of them, else $gate_macro_buffer)"
 
-# Hang each macro on the nearest leaf buffer of its own tree
+# Hang each macro behind a buffer of its own on the nearest leaf, at the balancing stage's depth, so that a
+# macro's 25 fF clock pin slows no flip-flop's stage
+set macro_master [[ord::get_db] findMaster $gate_macro_buffer]
+set number 0
 foreach {iterm root} $macro_clocks {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -156,12 +159,20 @@ foreach {iterm root} $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  set driver [[$best getFirstOutput] getInst]
-  if {[string match clkbal* [$driver getName]]} {
-    $driver swapMaster [[ord::get_db] findMaster $gate_macro_buffer]
+  set upper [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  if {$root ne [[block] findNet tclk]} {
+    set upper $best
   }
-  puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its buffer"
+  set buffer [odb::dbInst_create [block] $macro_master clkmacro_$number]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $upper
+  set net [odb::dbNet_create [block] clkmacro_net_$number]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr number
+  puts "clock: [[$iterm getInst] getName] behind clkmacro_[expr {$number - 1}] on [$upper getName]"
 }
 
 # Source the SDC again, so that the port budgets count from the built tree

@@ -446,6 +446,7 @@ Run grt-pass1 gave 12,154 um2 of standard cells and 395 um2 of taps after the cl
 With the macros that makes 31,557 um2, so the core must hold 31,557 / 0.56 = 56,352 um2.
 A die of width W at 1.6:1 with a 2.16 um core margin has a core of (W - 4.32) x (1.6 W - 4.32), which reaches that area at W = 191.18 um.
 Rounded up to the 0.432 um grid of the macro columns, the die is 191.376 x 306.202 um, or 58,600 um2, with a core of 187.056 x 301.882 um (56,469 um2) and a utilization of 55.9%.
+The top has placed this outline, so it stays fixed after the clock gates took the feedback muxes out (about 1,300 um2 of synthesized cells). The gated block therefore reads below 56%, and the checks fail only a core fuller than 58%.
 
 Four macro columns run through three bands:
 
@@ -627,7 +628,7 @@ The own checks hold the routed block to the rules that the signoff command does 
      - Target
    * - Utilization
      - standard cells, taps and macros over the core, padding, fill and decap excluded
-     - 56%, within 2 points
+     - reported, at most 58%
    * - SLVT share
      - SLVT cells over all placed cells but taps, fill and decap
      - at most 32%

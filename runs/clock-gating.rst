@@ -201,3 +201,89 @@ Targets of release 1.3
    * - Hold-fix cells
      - at most 3,800
      - as for release 1.2
+
+Review, RTL and bench
+=====================
+
+The plan was reviewed before the RTL (design review cases 28 to 43).
+Its main findings were that a gate clocking 272 flip-flops through a tree of its own leads them by about 210 ps, which costs the enable about 100 ps at SS, and that balancing such trees delays every free branch by as much.
+The plan then put the gates at the leaf level, split by the flow, and bounded the enable delay.
+
+The RTL holds 367 gates over 9,232 flip-flops (``doc/units.rst``, Clock gates).
+On the gated RTL at b07308e the locked testbench first passed 10 of 11 runs: ``test=reset_tclk`` runs traffic with ``test_mode`` high and ``scan_en`` low, which opened every gate while ``SE`` followed ``test_mode`` (design review case 44).
+With ``SE`` on ``scan_en`` every run passes.
+
+.. list-table:: Function checks on the gated RTL (run so-func, ``signoff run --only lock,design,bench,mutants,coverage`` at b07308e's RTL)
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2 (signoff-e105a36)
+     - Gated RTL
+   * - bench
+     - 15 of 15 items
+     - 15 of 15 items, 0.8 frames per cycle each way, acknowledgment loop 4 cycles, replay 8 cycles
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%
+   * - mutants, all and control
+     - 96.7% and 95%
+     - 90% and 95% (bars 85% and 70%)
+   * - ``make xsim``
+     - 2,272 samples, 0 failures
+     - 2,272 samples, 0 failures
+
+The surviving mutants of the gated RTL are listed here, since the testbench is locked:
+
+- survivor 3: the clock inverted at the ``CLK`` pin of the gate of one inbound scoreboard cell (``u_barrier.g_in_row_cells[22].g_in_cell[3]``), new with the gates. The cell then counts on the falling edge, half a cycle early, and no bench output differs.
+- survivor 10: bit 7 of the difference in ``step_at_or_after`` stuck at 0 in the logic of ``g_link[0].u_link_tx.head_held``, new in this sample of mutants.
+- survivor 7: ``rst`` stuck at 0 in ``rd_grant`` of ``g_link[0].u_reorder``, as in release 1.2.
+- survivor 105 (control): ``send_update`` stuck at 1 in the enable of ``u_last_closed_gate`` of link 1. The register then loads its unchanged field in every cycle. Release 1.2 had the same kind of survivor on ``send_acks``.
+
+Clock-tree trials
+=================
+
+The first trials ran on a netlist in which Yosys's ``clockgate`` pass gated release 1.2's RTL (80 gates over 8,416 flip-flops, a scratch copy of the flow at e33f4e3), before the gated RTL existed.
+Each took release 1.2's placement flow to 3_place and then a variant of the tree.
+Arrivals are late rising-edge arrivals at SS with placement parasitics, read by one scratch script from the saved 4_cts database, so they compare the variants with each other and with release 1.2 read the same way, not with sign-off.
+
+.. list-table:: tclk arrival at the flip-flop and macro clock pins after the tree, SS, placement parasitics
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Arrival spread
+     - Hold buffers after the tree
+   * - release 1.2 (signoff-e105a36's 4_cts)
+     - no gates
+     - 415 to 486 ps (71 ps)
+     -
+   * - cg1
+     - one gate per enable, up to 276 flip-flops, the tree builder's trees below the gates and its latency balancing (41 delay buffers)
+     - 238.0 ps by ``scripts/check_clocks.tcl`` (172.7 at TT, 135.9 at FF)
+     - 5,302
+   * - cg5
+     - copies of at most 16, the tree builder's trees below them (550 trees of 3 buffers)
+     - 425 to 532 ps (107 ps)
+     - 701
+   * - cg4
+     - copies of at most 16, tree of the clock ports only, gates clustered as macros (10 within 30 um), a BUFx4 before each leaf's free flip-flops
+     - 345 to 508 ps (163 ps), gated flip-flops alone 345 to 477 ps
+     -
+   * - cg6
+     - as cg4, but one stand-in flip-flop at each gate while the tree is built
+     - 444 to 542 ps (98 ps)
+     - 2,443
+   * - cg7
+     - five stand-ins a gate, a BUFx8 before more than 10 free flip-flops
+     - 441 to 561 ps (120 ps), the latest behind copies whose flip-flops spread over up to 69 um
+     - 2,437
+   * - cg8
+     - as cg7, with copies within 20 um (807 gates)
+     - 435 to 540 ps (105 ps), gated flip-flops 445 to 506 ps from the 1st to the 99th percentile, the latest at macro pins on balancing stages
+     - 2,414
+
+The tree builder treats a gate's clock pin as a macro sink.
+It builds a separate tree for the gates, clustered coarsely (cg4), and, unless told to build only the ports' trees, another tree below each gate (cg1, cg5).
+With stand-in flip-flops it clusters and balances the gates as leaf sinks, and a buffer before each leaf's free flip-flops gives them the gate's stage.
+Five stand-ins load a leaf as a gate's 2.27 fF clock pin does.
+After cg8 each macro got a BUFx8 of its own on the nearest leaf (304d898), since a macro pin on a balancing stage made that stage the latest.

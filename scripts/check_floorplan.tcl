@@ -63,10 +63,10 @@ foreach inst [[block] getInsts] {
 }
 set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set percent [expr {100.0 * ($std_area + $macro_area) / $core_area}]
-# The outline is sized for the routed block, and the clock tree and hold repair add about 3.5% of the core after placement.
-set low [expr {100 * $utilization - 4}]
+# The outline is fixed where the top has placed it, so only a core fuller than the routed block's target fails,
+# the clock tree and hold repair adding about 3.5% of the core after placement
 set high [expr {100 * $utilization + 2}]
-verdict utilization [expr {$percent < $low || $percent > $high ? [list [format "%.2f%% outside %.0f-%.0f%%" $percent $low $high]] : {}}] [format "%.2f%%" $percent]
+verdict utilization [expr {$percent > $high ? [list [format "%.2f%% over %.0f%%" $percent $high]] : {}}] [format "%.2f%%, target %.0f%% after routing" $percent [expr {100 * $utilization}]]
 set share [expr {100.0 * $slvt / $cells}]
 verdict slvt_share [expr {$share > 100 * $slvt_share_max ? [list [format "%.1f%% of %d cells" $share $cells]] : {}}] [format "%.1f%%" $share]
 

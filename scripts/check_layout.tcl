@@ -120,14 +120,15 @@ foreach inst [[block] getInsts] {
   }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
+# The outline is fixed where the top has placed it, so a smaller block is reported below the target, and only
+# a fuller core than the target and its 2 points fails
 set utilization_band 2.0
 set percent [expr {100.0 * ($std_area + $macro_area) / $core_area}]
-set low [expr {100 * $utilization - $utilization_band}]
 set high [expr {100 * $utilization + $utilization_band}]
 set square [expr {double([[block] getDbUnitsPerMicron]) ** 2}]
 set detail [format "%.2f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2, fill and decap %.0f um2 left out)" \
   $percent [expr {$std_area / $square}] [expr {$macro_area / $square}] [expr {$core_area / $square}] [expr {$spacer_area / $square}]]
-verdict utilization [expr {$percent < $low || $percent > $high ? [list [format "%.2f%% outside %.0f-%.0f%%" $percent $low $high]] : {}}] $detail
+verdict utilization [expr {$percent > $high ? [list [format "%.2f%% over %.0f%%" $percent $high]] : {}}] "$detail, target [expr {round(100 * $utilization)}]%"
 
 # Vt mix: SLVT cells against every placed cell but taps, fill and decap
 if {$cells == 0} {

@@ -55,58 +55,53 @@ foreach inst [macro_insts] {
   $iterm disconnect
 }
 
-# Stand flip-flops in for each clock gate while the tree is built, so that the gates' clock pins are clustered
-# and balanced with the flip-flops as leaf sinks. Without them the tree builder gives the gates a tree of their
-# own, as it does for macros, and builds another below each gate. A gate's clock pin loads its leaf as much as
-# five flip-flops (2.27 fF against 0.49 fF), so five stand at each gate.
-set stand_master [[ord::get_db] findMaster $gate_stand_in]
-set stand_ins {}
+# Build the tree to every flip-flop as if there were no gates: take the gates off the clock and hang their
+# flip-flops on it directly. Each gate then takes the leaf that most of its flip-flops landed on. Without this
+# the tree builder gives the gates a tree of their own, as it does for macros, and builds another below each.
+set gates {}
 foreach inst [[block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]
-  set net [$clock getNet]
-  lassign [$inst getLocation] x y
-  set stands {}
-  for {set index 0} {$index < $gate_stand_ins} {incr index} {
-    set stand [odb::dbInst_create [block] $stand_master "[$inst getName]_stand_in_$index"]
-    $stand setLocation $x $y
-    $stand setPlacementStatus PLACED
-    [$stand findITerm CLK] connect $net
-    lappend stands $stand
+  set root [$clock getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root
   }
   $clock disconnect
-  lappend stand_ins $inst $stands
+  lappend gates $inst $output $sinks
 }
 
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 report_cts
 
-# Put each gate on the leaf that holds most of its stand-ins
+# Put each gate on the leaf of most of its flip-flops, and its flip-flops back behind it
 set split 0
-foreach {inst stands} $stand_ins {
+foreach {inst output sinks} $gates {
   set votes {}
-  foreach stand $stands {
-    set net [[$stand findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-      dict incr votes [$net getName]
-    }
+  foreach iterm $sinks {
+    dict incr votes [[$iterm getNet] getName]
   }
-  if {[dict size $votes] == 0} {
-    error "the stand-ins of [$inst getName] are on no clock net"
-  }
-  set best [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
   if {[dict size $votes] > 1} {
     incr split
   }
-  foreach stand $stands {
-    odb::dbInst_destroy $stand
+  set leaf [[block] findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
   }
-  [$inst findITerm CLK] connect [[block] findNet $best]
+  [$inst findITerm CLK] connect $leaf
 }
-puts "clock: [expr {[llength $stand_ins] / 2}] gates on the leaves of their stand-ins ($gate_stand_ins $gate_stand_in each), $split with stand-ins on more than one leaf"
+puts "clock: [expr {[llength $gates] / 3}] gates on the leaves of most of their flip-flops, $split with flip-flops on more than one leaf"
 estimate_parasitics -placement
 
 # Give the free flip-flops of each tclk leaf a buffer of a gate's delay, so that gated and free flip-flops sit

@@ -46,6 +46,7 @@ set channel_share {west 0.30 ch0 0.27 mid 0.06 ch1 0.27 east 0.10}
 
 # Scan
 set chain_limit 1000
+set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Clock gates at the leaf level: copies of at most 16 flip-flops within 20 um (half perimeter), each driving
 # them like a BUFx8 leaf
@@ -58,11 +59,6 @@ set gate_master ICGx4_ASAP7_75t_L
 set gate_balance_buffer BUFx4_ASAP7_75t_L
 set gate_balance_loads 10
 set gate_macro_buffer BUFx8_ASAP7_75t_L
-
-# Flip-flops that stand in for a gate while the tree is built, as many as load a leaf alike
-set gate_stand_in SDFHx1_ASAP7_75t_L
-set gate_stand_ins 5
-set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
 set place_density 0.66

@@ -478,6 +478,18 @@ foreach sdc $sdc_files {
   read_sdc $sdc
   verdict "sdc_matches [file tail $sdc]" $::unmatched
 
+  # OpenSTA passes no edge through a clock gate whose SE is held at 1, as mode shift holds it, so hold the gates'
+  # SE at 0 for this check, which leaves the clock to pass; the signoff command times the gated flip-flops itself
+  set gates 0
+  suppress_message STA 1521
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set_case_analysis 0 [sta::find_pin "[$inst getName]/SE"]
+      incr gates
+    }
+  }
+  puts "constraints: SE of $gates clock gates held at 0 for the check of unconstrained endpoints"
+
   # An endpoint that only a set_max_delay from an asynchronous port reaches is bounded, not unconstrained
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks

@@ -287,3 +287,44 @@ It builds a separate tree for the gates, clustered coarsely (cg4), and, unless t
 With stand-in flip-flops it clusters and balances the gates as leaf sinks, and a buffer before each leaf's free flip-flops gives them the gate's stage.
 Five stand-ins load a leaf as a gate's 2.27 fF clock pin does.
 After cg8 each macro got a BUFx8 of its own on the nearest leaf (304d898), since a macro pin on a balancing stage made that stage the latest.
+
+The gated RTL
+-------------
+
+Run cg-304d898 (``make signoff NUM_CORES=14`` at 304d898, stopped after the tree) built the gated RTL to placement: synthesis 61,341 cells (release 1.2: 76,259), 367 gates split into 1,004 copies over 9,212 flip-flops, 12,471 flip-flops in 16 chains, utilization 52.38% at placement.
+The floorplan check passed in mode ``func`` (15 of 15) and, once it held the gates' ``SE`` at 0, in mode ``shift`` too, and ``signoff run --early`` on that placement passed its 5 checks.
+With five stand-ins a gate the tree spread from 434 to 686 ps at SS: one branch at level 7 sat 160 to 185 um from its six leaf buffers, and 59 leaf buffers lay more than 50 um from their branch, so 475 sinks arrived after 520 ps.
+
+Trial cg9 built the tree on that placement to every flip-flop as if there were no gates, the gates' flip-flops hung on the clock directly, and then put each gate on the leaf that held most of its flip-flops (887 of the 1,004 had flip-flops on more than one leaf).
+Its arrivals spread from 438 to 535 ps (gated flip-flops 449 to 513 ps from the 1st to the 99th percentile, free ones 444 to 521 ps, macros 466 to 517 ps), with medians of 469 and 465 ps for gated and free flip-flops, and 2,323 hold buffers after the tree.
+The skew check of the flow's own parasitic estimate (``scripts/check_clocks.tcl`` on each saved 4_cts database) reads these trees closer to sign-off than the scratch script does:
+
+.. list-table:: tclk skew after the tree, ``scripts/check_clocks.tcl``, placement parasitics
+   :header-rows: 1
+
+   * - Tree
+     - SS
+     - TT
+     - FF
+   * - release 1.2 (signoff-e105a36's 4_cts), routed to 58.1, 45.9 and 39.3 ps
+     - 54.2 ps
+     -
+     -
+   * - cg1, a gate per enable with trees below
+     - 238.0 ps
+     - 172.7 ps
+     - 135.9 ps
+   * - cg8, five stand-ins a gate
+     - 84.3 ps
+     -
+     -
+   * - cg-304d898, five stand-ins a gate, the gated RTL
+     - 123.1 ps
+     - 105.2 ps
+     - 94.2 ps
+   * - cg9, the tree to every flip-flop, gates by vote
+     - 53.8 ps
+     - 42.7 ps
+     - 37.2 ps
+
+That tree is the flow's from a3ce5e6 on, and its latency at SS is about 30 ps longer than release 1.2's (latest sink 456.5 against 426.4 ps).

@@ -102,6 +102,37 @@ foreach {inst output sinks} $gates {
   [$inst findITerm CLK] connect $leaf
 }
 puts "clock: [expr {[llength $gates] / 3}] gates on the leaves of most of their flip-flops, $split with flip-flops on more than one leaf"
+
+# Remove the tree buffers that the gates left with nothing to drive (the tree's dummy loads have no output net)
+set removed 0
+set empty {none}
+while {[llength $empty] > 0} {
+  set empty {}
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend empty $inst $net
+    }
+  }
+  foreach {inst net} $empty {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "clock: $removed tree buffers left without loads removed"
 estimate_parasitics -placement
 
 # Give the free flip-flops of each tclk leaf a buffer of a gate's delay, so that gated and free flip-flops sit

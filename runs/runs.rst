@@ -453,6 +453,66 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not judged
+   * - gating-3ea9858, gating-757b7d8
+     - ``make gating-table`` at 3ea9858 and 757b7d8 on release 1.2's RTL, power table and clock nets (signoff-e105a36)
+     - 32
+     - enable duty of 471 tclk enables on the workload, saving 16.402 mW with one ICGx1 an enable, 14.835 mW with the flow's gates
+     - 12,478 flip-flops, 11,263 with an enable
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - so-func
+     - ``signoff run --only lock,design,bench,mutants,coverage`` on the gated RTL of b07308e
+     - 32
+     - SIGNOFF PARTIAL, 5 passed: bench 15 of 15, coverage 100% and 100%, mutants 90% and 95%
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - cg1 to cg9
+     - scratch copies of the flow: Yosys ``clockgate`` on release 1.2's RTL (cg1 to cg8, 80 gates) or the gated RTL's placement (cg9), each taken through the clock tree
+     - 32
+     - tree trials, ``runs/clock-gating.rst``: skew at SS with placement parasitics 238.0 ps (cg1), 84.3 ps (cg8), 53.8 ps (cg9)
+     - cg9: 1,004 gates, 643 balancing buffers
+     - cg9: +11.7 after the tree
+     - not read
+     - cg9: -1.2 after the tree, 2,323 hold buffers
+     - not run
+     - not run
+   * - cg-304d898
+     - 304d898, ``make signoff NUM_CORES=14``, stopped after the tree
+     - 32
+     - clock tree: skew 123.1, 105.2 and 94.2 ps at SS, TT and FF with placement parasitics (five stand-ins a gate)
+     - 61,341 synthesized, 1,004 gates
+     - +11.1 after the tree
+     - not read
+     - -1.8 after the tree
+     - not run
+     - not run
+   * - cg-a3ce5e6
+     - a3ce5e6, ``make signoff NUM_CORES=14`` from an empty build folder
+     - 32
+     - global route: stopped, a leaf buffer without loads had no trunk guides; floorplan check 15 of 15 in both modes and ``signoff run --early`` 4 passed on its placement
+     - 61,341 synthesized, 1,004 gates, 52.38% at placement
+     - +11.7 after the tree
+     - not read
+     - -1.2 after the tree
+     - 0 at global route
+     - not run
+   * - ci-2190435
+     - ``bash .ci/run`` at 2190435 in a fresh clone with an empty HOME, lowest priority beside cg-a3ce5e6
+     - 32
+     - passed in 20:31
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -476,3 +536,4 @@ Records of the runs that decided something:
 * ``runs/power-recovery.rst``: release 1.1's block measured for power and hold, the targets of the next release, the hold repair trials, the flow's own trunk route and the candidate block.
 * ``runs/release-1.2.rst``: ``make signoff`` from an empty build folder at the commit of release 1.2, the release run and the hand-off trial on its block, before and after.
 * ``runs/router-markers.rst``: the router's own markers against the kit's deck in its drawn windows, on release 1.1 and 1.2, and the DRC draws with ``--seed``.
+* ``runs/clock-gating.rst``: the gating measurement on release 1.2, the target of release 1.3, the review, RTL and bench of the gates, and the clock-tree trials.

@@ -6,7 +6,7 @@ The specification is `doc/spec.rst`, the ports and registers are in `doc/interfa
 
 ![Routed etu of release 1.2 (run signoff-e105a36): reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-route-1.2.png)
 
-This is **release 1.2** of etu, and the block is **signed off**.
+**Release 1.2** is the current release of etu, and its block is **signed off**. Main has moved on toward release 1.3, which gates the tclk registers' clocks and is not signed off (next section).
 `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` built it at commit e105a36 in a fresh clone with an empty build folder and the locked limits beside it, in 4:57:35 at fifteen threads (run signoff-e105a36, `runs/release-1.2.rst`): the flow from RTL to GDS with the clock trunks routed first and held, the hand-off views, `signoff run signoff/etu.toml --record` and the own checks, every one passing, the clock-layer check with 0.0 um of trunk wire off M5 and M6 past the reach of a pin's via stack.
 `signoff run signoff/etu.toml --release` in the same clone on that block, against the rows that run wrote into `runs/signoff.csv` (commit 1f4edc9), ended with `SIGNOFF PASS etu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (run release-e105a36).
 `make handoff-trial` on the views of that run read every view, and every model reads the routed netlist's worst slack in each port group, corner and mode (run handoff-e105a36).
@@ -16,6 +16,20 @@ Release 1.1 (commit 1fe3053, records fed285a, `runs/release-1.1.rst`), a clock-l
 ![Clock trunks of release 1.2, made by eco/trunk_picture.py from its final database (run signoff-e105a36): M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-1.2.png)
 
 `runs/etu-trunks-eco.png` and `runs/etu-trunks-1.0.png` show the trunks of release 1.1 and 1.0 in the same way, and `runs/etu-route.png` their placement.
+
+## Toward release 1.3: clock gating of the tclk registers
+
+Main holds the gated RTL and flow of the coming release 1.3, which is **not signed off**: release 1.2 above stays the release and builds from 1f4edc9.
+`runs/clock-gating.rst` records the work, and `doc/spec.rst` (Clocks, resets and modes, Clock gating) and `doc/units.rst` (Clock gates) describe the gates.
+
+* Measurement on release 1.2 (`make gating-table`, runs gating-3ea9858 and gating-757b7d8): 11,283 of 12,415 tclk register bits have a load enable, and gating every enabled group at its duty on the workload saves 14.835 mW net at TT with the flow's gates, so release 1.3 aims at 142.43 mW or less (release 1.2's 149.85 mW less half the saving); the goals for power and placed cells stand in `signoff/etu.toml`, the hold-fix bound of 3,800 in `make check-layout`.
+* The plan was reviewed before the RTL (design review cases 28 to 43), which moved the gates to the leaf level and bounded the enable delay; the bench on the gated RTL added case 44, so the gates' `SE` follows `scan_en`, not `test_mode`.
+* The RTL holds 367 `etu_clock_gate` instances over 9,232 flip-flops, without their feedback muxes. The locked bench passes 11 of 11 runs with the four goals met, coverage is 100% of lines and branches, mutants 90% and 95% (run so-func), and `make xsim` passes. Synthesis gives 61,341 cells where release 1.2 had 76,259.
+* The flow splits each gate after global placement into copies of at most 16 flip-flops within 20 um and sizes them to ICGx4_ASAP7_75t_L (1,004 gates), builds the tree to every flip-flop as if there were no gates, puts each gate on the leaf of most of its flip-flops, gives each leaf's free flip-flops a buffer stage of a gate's delay and each macro a BUFx8 of its own. The skew check reads that tree at 53.8, 42.7 and 37.2 ps at SS, TT and FF with placement parasitics (release 1.2's tree: 54.2 ps at SS); the first trials with the tree builder's own handling of gates read 84 to 238 ps.
+* Utilization falls to 52.4% at placement, because the outline stays where the top placed it; the own checks now report utilization and fail only above 58%.
+* CI rehearsal ci-2190435 (fresh clone, empty HOME, lowest priority beside the flow) passed in 20:31.
+
+Not done yet: the gated block has not been routed and signed off, so power at TT, setup, hold, skew after routing, IR drop, DRC (with `--seed 1` to `--seed 4`), equivalence, gate-level runs, crossings and the hand-off trial are not measured, and release 1.3 is not made.
 
 ## Release 1.2: hold recovery, and the trunks routed by the flow
 
@@ -118,7 +132,8 @@ Known weaknesses:
 * `WINDOW_DEPTH` 128 is not supported, and 127 is the limit (`doc/spec.rst`, Steps, windows and sequence numbers), so `make sim-depth` runs depths 48 and 127 in place of 128.
 * The bench checks the order between peers only where the specification fixes it, and its `test_mode` checks keep `scan_en` low.
 * An APB access whose `tclk` half acted before a `tclk` reset can complete without `apb_pslverr`, as `doc/interface.rst` states, because the `pclk` half sees that reset two cycles late.
-* Two mutants survive: a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word.
+* On release 1.2's RTL two mutants survive: a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word. On main's gated RTL four survive (run so-func, listed in `runs/clock-gating.rst`): the same reset mutant, `send_update` stuck high in a gate's enable, a scoreboard cell's gate clock inverted, and one bit of a step comparison stuck low.
+* OpenSTA passes no edge through a clock gate whose `SE` is held at 1, as mode `shift` holds `scan_en`, so the gated flip-flops are untimed in OpenSTA in that mode. The floorplan check holds the gates' `SE` at 0 for its check of unconstrained endpoints; the shift-mode timing views and the hand-off trial do not yet, so on the gated block their shift models would leave those flip-flops out, and a top that times mode `shift` in OpenSTA meets the same limit.
 * The clock-layer check counts a trunk shape within 0.32 um of one of its pins as pin access, the reach of a via stack past one neighbour's track and an M5 strap pair; a stack that must pass more occupied tracks counts as a miss.
 * Mode `func` holds `scan_en` low and mode `shift` holds it high, so no view and neither mode times its switch between shift and capture.
 * The hand-off timing models of release 1.0 were optimistic by 46 to 96 ps at the `tclk` inputs. Those of release 1.1 and 1.2 read the routed netlist's worst slack in every port group at every corner and mode in the hand-off trial (runs handoff-1fe3053 and handoff-e105a36), but only with ideal clocks and the SDC's drivers and loads, only in OpenSTA, and with a second clock-to-output group per output that a timer keeping one group per arc would lose.

@@ -328,3 +328,27 @@ The skew check of the flow's own parasitic estimate (``scripts/check_clocks.tcl`
      - 37.2 ps
 
 That tree is the flow's from a3ce5e6 on, and its latency at SS is about 30 ps longer than release 1.2's (latest sink 456.5 against 426.4 ps).
+
+First gated run toward routing (cg-a3ce5e6, cg-89bbdc4)
+=======================================================
+
+Run cg-a3ce5e6 (``make signoff NUM_CORES=14`` at a3ce5e6 from an empty build folder) stopped in the global route with ``the clock route has no guides for clknet_leaf_64_tclk``: the gates had taken every flip-flop of that leaf to other leaves, so its buffer drove nothing and its net had no pins to route.
+89bbdc4 removes such buffers (30 of them), and run cg-89bbdc4 resumed the same build folder at the tree.
+
+.. list-table:: Run cg-89bbdc4 by stage (SS, 14 threads)
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis (cg-a3ce5e6)
+     - 61,341 cells, 367 gates, 12,471 flip-flops
+   * - placement (cg-a3ce5e6)
+     - 1,004 gates after the split, 16 chains of at most 825 flip-flops, utilization 52.38%, floorplan check 15 of 15 in both modes, ``signoff run --early`` 4 passed
+   * - clock tree
+     - 1,004 gates on their leaves, 30 empty leaf buffers removed, 643 balancing buffers, 18 macro buffers, 2,321 hold buffers; setup +11.9 ps, hold -1.2 ps; skew 53.8, 42.7 and 37.2 ps at SS, TT and FF (placement parasitics)
+   * - ``make scan-sim`` on the tree's netlist
+     - 16 chains, 0 mismatches, through gated and free flip-flops
+   * - global route
+     - 0 overflow, 94 more hold buffers, setup +10.9 ps, hold 0.0 ps; 69,251 placed cells, 2,415 hold-fix cells, utilization 53.73%, SLVT 16.7%
+   * - clock route and trunks
+     - 1,529 trunk nets (release 1.2: 181), because every leaf net now drives gates and balancing buffers, which are tree cells; the trunks alone routed in 42:54 (release 1.2: 19:12) and ended with 154 markers (release 1.2: 0), nearly all at branch and leaf nets' pins on M2 to M4 against the fence that keeps trunks to their pin windows; the first repair round routed 127 of them again

@@ -352,3 +352,8 @@ Run cg-a3ce5e6 (``make signoff NUM_CORES=14`` at a3ce5e6 from an empty build fol
      - 0 overflow, 94 more hold buffers, setup +10.9 ps, hold 0.0 ps; 69,251 placed cells, 2,415 hold-fix cells, utilization 53.73%, SLVT 16.7%
    * - clock route and trunks
      - 1,529 trunk nets (release 1.2: 181), because every leaf net now drives gates and balancing buffers, which are tree cells; the trunks alone routed in 42:54 (release 1.2: 19:12) and ended with 154 markers (release 1.2: 0), nearly all at branch and leaf nets' pins on M2 to M4 against the fence that keeps trunks to their pin windows; the first repair round routed 127 of them again
+
+The trunk route's last report (``reports/5_2_trunk_route_drc.rpt``, 148 markers: 51 shorts on M2, 39 spacing and 26 shorts on M4, 16 shorts on M3) lies next to a BUFx8 for 124 markers, a BUFx4 for 56 and a gate for 21 (a scratch script listed the cells within 0.3 um of each marker).
+The BUFx8 cells are the leaf buffers: in release 1.2 only their inputs sat on a trunk, while now their outputs drive trunks too, so both pins of one small cell need a via stack to M5 within their 0.32 um windows, and the windows of two pins so close are cut back against each other.
+Leaf buffers with their input and output farther apart, or room around them, are the next thing to try.
+

@@ -30,7 +30,7 @@ Main holds the gated RTL and flow of the coming release 1.3, which is **not sign
 * CI rehearsal ci-2190435 (fresh clone, empty HOME, lowest priority beside the flow) passed in 20:31.
 
 Not done yet: the gated block has not been routed and signed off, so power at TT, setup, hold, skew after routing, IR drop, DRC (with `--seed 1` to `--seed 4`), equivalence, gate-level runs, crossings and the hand-off trial are not measured, and release 1.3 is not made.
-Run cg-89bbdc4 reached the trunk stage: with the gates every leaf net drives tree cells, so 1,529 nets are trunks (release 1.2: 181), and the trunks alone took 42:54 and ended with 154 markers at pins on M2 to M4 against the fence of their pin windows, where release 1.2's took 19:12 and ended clean. Making that stage converge, and the shift-mode views that OpenSTA can time through the gates, come next.
+Run cg-89bbdc4 reached the trunk stage: with the gates every leaf net drives tree cells, so 1,529 nets are trunks (release 1.2: 181), and the trunks alone took 42:54 and ended with 154 markers at pins on M2 to M4 against the fence of their pin windows, where release 1.2's took 19:12 and ended clean. Most of those markers sit at leaf buffers, whose input and output now both need a via stack to M5 within the reach of one small cell (`runs/clock-gating.rst`). Making that stage converge, and the shift-mode views that OpenSTA can time through the gates, come next.
 
 ## Release 1.2: hold recovery, and the trunks routed by the flow
 

@@ -503,6 +503,16 @@ Area is standard-cell area without taps, in um2.
      - -1.2 after the tree
      - 0 at global route
      - not run
+   * - cg-89bbdc4
+     - 89bbdc4, ``make signoff NUM_CORES=14`` resumed at the tree in cg-a3ce5e6's build folder, stopped in the trunk stage's second repair round
+     - 32
+     - trunk stage: 1,529 trunks routed alone in 42:54 with 154 markers left, 127 and 108 of them routed again in two rounds; tree skew 53.8, 42.7 and 37.2 ps at SS, TT and FF (placement parasitics)
+     - 69,251 placed at global route, 2,415 hold-fix
+     - +10.9 at global route
+     - not read
+     - 0.0 at global route
+     - 0 at global route
+     - not run
    * - ci-2190435
      - ``bash .ci/run`` at 2190435 in a fresh clone with an empty HOME, lowest priority beside cg-a3ce5e6
      - 32

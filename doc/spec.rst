@@ -418,8 +418,8 @@ In ``shift`` mode ``scan_en`` opens every gate, so every flip-flop sees every ed
 The gates follow ``scan_en`` rather than ``test_mode``, because the reset bypass must leave the function unchanged while ``scan_en`` is low (``test=reset_tclk`` runs traffic with ``test_mode`` high), and because a capture cycle then clocks each group only on its enable, so scan observes the enables.
 ``test_mode`` and ``scan_en`` must change only while both clocks are stopped low, because no mode times ``scan_en`` against ``tclk`` at the gates.
 
-The tree builder takes each gate's clock pin as a sink of the ``tclk`` tree and balances gated and free branches with delay buffers.
-A macro is hung only on a leaf net that drives flip-flop clock pins directly.
+The tree is built to every flip-flop as if there were no gates, and each gate then takes the leaf that holds most of its flip-flops, so the gates sit at the leaf level of a tree balanced like release 1.2's.
+The free flip-flops of each leaf get a buffer stage of about a gate's delay (BUFx4, or BUFx8 before more than 10 flip-flops), and each macro a BUFx8 of its own on the nearest leaf, so that every flip-flop and macro pin sits one stage below the leaves.
 The skew target covers every ``tclk`` flip-flop and macro clock pin, gated or not.
 Clock gates are tree cells for the clock-layer rule, so a net that reaches only gates and buffers is a trunk and routes on M5 and M6, and a gate's output net is a leaf.
 

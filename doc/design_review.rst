@@ -160,8 +160,8 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
    * - 29
      - Balancing of a deep gated tree. With gates at the leaf level of the parent tree and three stages below each, the tree builder delays every free branch by up to 210 ps to match, so the output ports lose that much and fabric outputs fail by 130 ps.
      - high
-     - As in case 28, a gate takes the place of a leaf buffer and drives its flip-flops directly, so gated and free branches differ by one stage. The SS insertion delay is reported at each stage against release 1.2's 340 ps.
-     - clock-tree trial of the gated netlist, port budgets at sign-off
+     - As in case 28, a gate drives its flip-flops directly from the leaf level, and the free flip-flops get a buffer stage of a gate's delay, so no branch is delayed by more than one stage. The tree's latest sink at SS moved from 426 to 457 ps with placement parasitics.
+     - clock-tree trials cg1 to cg9 (``runs/clock-gating.rst``), port budgets at sign-off
    * - 30
      - Skew between gated and free flip-flops. The tree builder balances average arrivals at one corner, and ICGx1 slows 2.2 times from FF to SS where a BUFx8 chain slows 1.7 times. The estimate was 70 to 85 ps at SS.
      - medium
@@ -170,8 +170,8 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
    * - 31
      - Macro clock pins. The flow hangs each macro on the nearest leaf net after the tree is built. A leaf net that drives only gates is one stage early.
      - medium
-     - A macro is hung only on a leaf net that drives flip-flop clock pins directly.
-     - own skew check over the 18 macro clock pins
+     - Each macro hangs behind a BUFx8 of its own on the nearest leaf, one stage below the leaves like every flip-flop.
+     - own skew check over the 18 macro clock pins (trial cg9 and run cg-89bbdc4 after the tree)
    * - 32
      - A mode change with ``tclk`` running. A gate latches its test input while its clock is low, and no mode times that input against ``tclk``, so a change inside a gate's setup window can clip that group's edge.
      - medium

@@ -343,7 +343,7 @@ Run cg-a3ce5e6 (``make signoff NUM_CORES=14`` at a3ce5e6 from an empty build fol
    * - synthesis (cg-a3ce5e6)
      - 61,341 cells, 367 gates, 12,471 flip-flops
    * - placement (cg-a3ce5e6)
-     - 1,004 gates after the split, 16 chains of at most 825 flip-flops, utilization 52.38%, floorplan check 15 of 15 in both modes, ``signoff run --early`` 4 passed
+     - 1,004 gates after the split, 16 chains of at most 825 flip-flops (the floorplan check and ``signoff run --early`` passed on cg-304d898's placement and in CI rehearsal ci-2190435)
    * - clock tree
      - 1,004 gates on their leaves, 30 empty leaf buffers removed, 643 balancing buffers, 18 macro buffers, 2,321 hold buffers; setup +11.9 ps, hold -1.2 ps; skew 53.8, 42.7 and 37.2 ps at SS, TT and FF (placement parasitics)
    * - ``make scan-sim`` on the tree's netlist

@@ -486,7 +486,7 @@ Area is standard-cell area without taps, in um2.
    * - cg-304d898
      - 304d898, ``make signoff NUM_CORES=14``, stopped after the tree
      - 32
-     - clock tree: skew 123.1, 105.2 and 94.2 ps at SS, TT and FF with placement parasitics (five stand-ins a gate)
+     - clock tree: skew 123.1, 105.2 and 94.2 ps at SS, TT and FF with placement parasitics (five stand-ins a gate); on its placement the floorplan check passed 15 of 15 in both modes and ``signoff run --early`` 5 checks
      - 61,341 synthesized, 1,004 gates
      - +11.1 after the tree
      - not read
@@ -496,7 +496,7 @@ Area is standard-cell area without taps, in um2.
    * - cg-a3ce5e6
      - a3ce5e6, ``make signoff NUM_CORES=14`` from an empty build folder
      - 32
-     - global route: stopped, a leaf buffer without loads had no trunk guides; floorplan check 15 of 15 in both modes and ``signoff run --early`` 4 passed on its placement
+     - global route: stopped, a leaf buffer without loads had no trunk guides
      - 61,341 synthesized, 1,004 gates, 52.38% at placement
      - +11.7 after the tree
      - not read

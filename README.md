@@ -26,7 +26,7 @@ Main holds the gated RTL and flow of the coming release 1.3, which is **not sign
 * The plan was reviewed before the RTL (design review cases 28 to 43), which moved the gates to the leaf level and bounded the enable delay; the bench on the gated RTL added case 44, so the gates' `SE` follows `scan_en`, not `test_mode`.
 * The RTL holds 367 `etu_clock_gate` instances over 9,232 flip-flops, without their feedback muxes. The locked bench passes 11 of 11 runs with the four goals met, coverage is 100% of lines and branches, mutants 90% and 95% (run so-func), and `make xsim` passes. Synthesis gives 61,341 cells where release 1.2 had 76,259.
 * The flow splits each gate after global placement into copies of at most 16 flip-flops within 20 um and sizes them to ICGx4_ASAP7_75t_L (1,004 gates), builds the tree to every flip-flop as if there were no gates, puts each gate on the leaf of most of its flip-flops, gives each leaf's free flip-flops a buffer stage of a gate's delay and each macro a BUFx8 of its own. The skew check reads that tree at 53.8, 42.7 and 37.2 ps at SS, TT and FF with placement parasitics (release 1.2's tree: 54.2 ps at SS); the first trials with the tree builder's own handling of gates read 84 to 238 ps.
-* Utilization falls to 52.4% at placement, because the outline stays where the top placed it; the own checks now report utilization and fail only above 58%.
+* Utilization falls to 52.4% at placement (run cg-304d898) and 53.7% at global route (run cg-89bbdc4), because the outline stays where the top placed it; the own checks now report utilization and fail only above 58%.
 * CI rehearsal ci-2190435 (fresh clone, empty HOME, lowest priority beside the flow) passed in 20:31.
 
 Not done yet: the gated block has not been routed and signed off, so power at TT, setup, hold, skew after routing, IR drop, DRC (with `--seed 1` to `--seed 4`), equivalence, gate-level runs, crossings and the hand-off trial are not measured, and release 1.3 is not made.

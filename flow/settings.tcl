@@ -48,18 +48,6 @@ set channel_share {west 0.30 ch0 0.27 mid 0.06 ch1 0.27 east 0.10}
 set chain_limit 1000
 set scan_master_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Clock gates at the leaf level: copies of at most 16 flip-flops within 20 um (half perimeter), each driving
-# them like a BUFx8 leaf
-set gate_sinks 16
-set gate_span 20
-set gate_master ICGx4_ASAP7_75t_L
-
-# Stage before each leaf's free flip-flops: 24 to 27 ps at TT into 3 to 6 fF, as a gate into 16 flip-flops.
-# A stage before more flip-flops, or one that also drives a macro clock pin (25 fF), is a BUFx8.
-set gate_balance_buffer BUFx4_ASAP7_75t_L
-set gate_balance_loads 10
-set gate_macro_buffer BUFx8_ASAP7_75t_L
-
 # Placement
 set place_density 0.66
 set signal_layers {M2 M7}

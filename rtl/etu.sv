@@ -75,20 +75,39 @@ module etu #(
   // Resets
   logic tclk_rst;
   logic pclk_rst;
+  logic tclk_hold;
+  logic pclk_pin_rst;
+  logic pclk_hold;
 
   etu_reset_sync u_tclk_reset (
     .clk       (tclk),
     .reset_n   (tclk_rst_n),
     .test_mode (test_mode),
-    .rst       (tclk_rst)
+    .rst       (tclk_rst),
+    .pin_rst   (),
+    .hold      (tclk_hold)
   );
 
   etu_reset_sync u_pclk_reset (
     .clk       (pclk),
     .reset_n   (presetn),
     .test_mode (test_mode),
-    .rst       (pclk_rst)
+    .rst       (pclk_rst),
+    .pin_rst   (pclk_pin_rst),
+    .hold      (pclk_hold)
   );
+
+  // Port handshakes: the internal reset is asserted one edge after the pin
+  // falls, and a handshake register loaded at that edge offers nothing, so
+  // that no port completes a transfer from the second edge after the pin
+  // falls until the reset ends (see the resets' hold outputs).
+  logic fab_tx_ready_q;
+  logic fab_rx_valid_q;
+  logic apb_pready_q;
+
+  assign fab_tx_ready = fab_tx_ready_q && !tclk_hold;
+  assign fab_rx_valid = fab_rx_valid_q && !tclk_hold;
+  assign apb_pready   = apb_pready_q && !pclk_hold;
 
   // Link ports as arrays
   logic [63:0] link_tx_data  [4];
@@ -99,16 +118,16 @@ module etu #(
   logic        link_rx_ctrl  [4];
 
   assign link0_tx_data  = link_tx_data[0];
-  assign link0_tx_valid = link_tx_valid[0];
+  assign link0_tx_valid = link_tx_valid[0] && !tclk_hold;
   assign link0_tx_ctrl  = link_tx_ctrl[0];
   assign link1_tx_data  = link_tx_data[1];
-  assign link1_tx_valid = link_tx_valid[1];
+  assign link1_tx_valid = link_tx_valid[1] && !tclk_hold;
   assign link1_tx_ctrl  = link_tx_ctrl[1];
   assign link2_tx_data  = link_tx_data[2];
-  assign link2_tx_valid = link_tx_valid[2];
+  assign link2_tx_valid = link_tx_valid[2] && !tclk_hold;
   assign link2_tx_ctrl  = link_tx_ctrl[2];
   assign link3_tx_data  = link_tx_data[3];
-  assign link3_tx_valid = link_tx_valid[3];
+  assign link3_tx_valid = link_tx_valid[3] && !tclk_hold;
   assign link3_tx_ctrl  = link_tx_ctrl[3];
 
   assign link_rx_data[0]  = link0_rx_data;
@@ -208,13 +227,14 @@ module etu #(
   ) u_regs (
     .clk         (pclk),
     .rst         (pclk_rst),
+    .rst_pin     (pclk_pin_rst),
     .psel        (apb_psel),
     .penable     (apb_penable),
     .pwrite      (apb_pwrite),
     .paddr       (apb_paddr),
     .pwdata      (apb_pwdata),
     .prdata      (apb_prdata),
-    .pready      (apb_pready),
+    .pready      (apb_pready_q),
     .pslverr     (apb_pslverr),
     .peer_enable (config_peer_enable),
     .cdc_start   (cdc_start),
@@ -232,7 +252,6 @@ module etu #(
     .pclk_rst           (pclk_rst),
     .tclk               (tclk),
     .tclk_rst           (tclk_rst),
-    .scan_en            (scan_en),
     .start              (cdc_start),
     .addr               (cdc_addr),
     .write              (cdc_write),
@@ -267,9 +286,8 @@ module etu #(
   ) u_tagger (
     .clk               (tclk),
     .rst               (tclk_rst),
-    .scan_en           (scan_en),
     .fab_tx_valid      (fab_tx_valid),
-    .fab_tx_ready      (fab_tx_ready),
+    .fab_tx_ready      (fab_tx_ready_q),
     .fab_tx_frame      (fab_tx_frame),
     .fab_tx_end        (fab_tx_end),
     .fab_tx_data       (fab_tx_data),
@@ -318,7 +336,6 @@ module etu #(
     etu_link_tx u_link_tx (
       .clk            (tclk),
       .rst            (tclk_rst),
-      .scan_en        (scan_en),
       .enable         (peer_enable[n]),
       .tx_data        (link_tx_data[n]),
       .tx_valid       (link_tx_valid[n]),
@@ -360,7 +377,6 @@ module etu #(
     ) u_link_rx (
       .clk            (tclk),
       .rst            (tclk_rst),
-      .scan_en        (scan_en),
       .enable         (peer_enable[n]),
       .rx_data        (link_rx_data[n]),
       .rx_valid       (link_rx_valid[n]),
@@ -410,7 +426,6 @@ module etu #(
   etu_merge u_merge (
     .clk           (tclk),
     .rst           (tclk_rst),
-    .scan_en       (scan_en),
     .peer_enable   (peer_enable),
     .cnt           (cnt),
     .rx_closed     (rx_closed),
@@ -421,7 +436,7 @@ module etu #(
     .rd_data       (reorder_rd_data),
     .rd_step       (reorder_rd_step),
     .rd_target     (reorder_rd_target),
-    .fab_rx_valid  (fab_rx_valid),
+    .fab_rx_valid  (fab_rx_valid_q),
     .fab_rx_ready  (fab_rx_ready),
     .fab_rx_frame  (fab_rx_frame),
     .fab_rx_end    (fab_rx_end),
@@ -440,7 +455,6 @@ module etu #(
   ) u_barrier (
     .clk            (tclk),
     .rst            (tclk_rst),
-    .scan_en        (scan_en),
     .peer_enable    (peer_enable),
     .sb_inc_valid   (sb_inc_valid),
     .sb_inc_peer    (sb_inc_peer),

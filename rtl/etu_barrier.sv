@@ -5,7 +5,6 @@ module etu_barrier #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
 
   input  logic [3:0]  peer_enable,
 
@@ -103,8 +102,6 @@ module etu_barrier #(
   logic [7:0]   out_offset_q;
   logic [7:0]   out_offset_low_q;
   logic         retire_go;
-  logic         retire_clk;
-  logic         out_offset_clk;
   logic [3:0]   passed;
 
   // A step's row is the step plus an offset that changes only when the
@@ -136,38 +133,19 @@ module etu_barrier #(
   // Retire one row per cycle behind the base
   assign retire_go = retire_q != base_q && passed == 4'hF;
 
-  etu_clock_gate u_retire_gate (
-    .clk       (clk),
-    .enable    (rst || retire_go),
-    .scan_en   (scan_en),
-    .gated_clk (retire_clk)
-  );
-
-  always_ff @(posedge retire_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      retire_q     <= 8'd0;
-      retire_row_q <= FIRST_ROW;
-    end else begin
-      retire_q     <= retire_q + 8'd1;
-      retire_row_q <= {retire_row_q[D-2:0], retire_row_q[D-1]};
-    end
-  end
-
-  // Outbound offsets, at the ring's wrap
-  etu_clock_gate u_out_offset_gate (
-    .clk       (clk),
-    .enable    (rst || (retire_go && retire_row_q[D-1])),
-    .scan_en   (scan_en),
-    .gated_clk (out_offset_clk)
-  );
-
-  always_ff @(posedge out_offset_clk) begin
-    if (rst) begin
+      retire_q         <= 8'd0;
+      retire_row_q     <= FIRST_ROW;
       out_offset_q     <= 8'd0;
       out_offset_low_q <= 8'd0 - DEPTH;
-    end else begin
-      out_offset_q     <= out_offset_q - DEPTH;
-      out_offset_low_q <= out_offset_low_q - DEPTH;
+    end else if (retire_go) begin
+      retire_q     <= retire_q + 8'd1;
+      retire_row_q <= {retire_row_q[D-2:0], retire_row_q[D-1]};
+      if (retire_row_q[D-1]) begin
+        out_offset_q     <= out_offset_q - DEPTH;
+        out_offset_low_q <= out_offset_low_q - DEPTH;
+      end
     end
   end
 
@@ -176,26 +154,16 @@ module etu_barrier #(
   for (genvar r = 0; r < D; r++) begin : g_out_row
     for (genvar p = 0; p < 4; p++) begin : g_out_cell
       logic       hit;
-      logic       clear;
-      logic       cell_clk;
       logic [7:0] count_q;
 
-      assign hit   = inc_valid_q && inc_peer_q == 2'(p) && inc_row_q == 8'(r);
-      assign clear = retire_go && retire_row_q[r];
+      assign hit = inc_valid_q && inc_peer_q == 2'(p) && inc_row_q == 8'(r);
 
-      etu_clock_gate u_cell_gate (
-        .clk       (clk),
-        .enable    (rst || clear || hit),
-        .scan_en   (scan_en),
-        .gated_clk (cell_clk)
-      );
-
-      always_ff @(posedge cell_clk) begin
+      always_ff @(posedge clk) begin
         if (rst) begin
           count_q <= 8'd0;
-        end else if (clear) begin
+        end else if (retire_go && retire_row_q[r]) begin
           count_q <= 8'd0;
-        end else begin
+        end else if (hit) begin
           count_q <= count_q + 8'd1;
         end
       end
@@ -225,21 +193,13 @@ module etu_barrier #(
     end
   end
 
-  // Credit counts
-  logic credit_clk;
-
-  etu_clock_gate u_credit_gate (
-    .clk       (clk),
-    .enable    (retire_go),
-    .scan_en   (scan_en),
-    .gated_clk (credit_clk)
-  );
-
   for (genvar p = 0; p < 4; p++) begin : g_credit
     logic [7:0] count_q;
 
-    always_ff @(posedge credit_clk) begin
-      count_q <= retire_count[p];
+    always_ff @(posedge clk) begin
+      if (retire_go) begin
+        count_q <= retire_count[p];
+      end
     end
 
     assign credit_count[8*p +: 8] = count_q;
@@ -254,7 +214,6 @@ module etu_barrier #(
     logic [7:0]   seq_q;
     logic [7:0]   count;
     logic         go;
-    logic         free_clk;
 
     assign go = peer_enable[p] && etu_pkg::step_at_or_after(peer_recv_ack[8*p +: 8], step_q);
 
@@ -265,19 +224,12 @@ module etu_barrier #(
       end
     end
 
-    etu_clock_gate u_free_gate (
-      .clk       (clk),
-      .enable    (rst || go),
-      .scan_en   (scan_en),
-      .gated_clk (free_clk)
-    );
-
-    always_ff @(posedge free_clk) begin
+    always_ff @(posedge clk) begin
       if (rst) begin
         step_q <= 8'd0;
         row_q  <= FIRST_ROW;
         seq_q  <= 8'd0;
-      end else begin
+      end else if (go) begin
         step_q <= step_q + 8'd1;
         row_q  <= {row_q[D-2:0], row_q[D-1]};
         seq_q  <= seq_q + count;
@@ -295,41 +247,20 @@ module etu_barrier #(
   logic [D-1:0] next_row;
   logic [7:0]   in_offset_q;
   logic [7:0]   in_offset_low_q;
-  logic         cur_row_clk;
-  logic         in_offset_clk;
 
   assign next_row = {cur_row_q[D-2:0], cur_row_q[D-1]};
 
-  etu_clock_gate u_cur_row_gate (
-    .clk       (clk),
-    .enable    (rst || step_end),
-    .scan_en   (scan_en),
-    .gated_clk (cur_row_clk)
-  );
-
-  always_ff @(posedge cur_row_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      cur_row_q <= FIRST_ROW;
-    end else begin
-      cur_row_q <= next_row;
-    end
-  end
-
-  // Inbound offsets, at the ring's wrap
-  etu_clock_gate u_in_offset_gate (
-    .clk       (clk),
-    .enable    (rst || (step_end && cur_row_q[D-1])),
-    .scan_en   (scan_en),
-    .gated_clk (in_offset_clk)
-  );
-
-  always_ff @(posedge in_offset_clk) begin
-    if (rst) begin
+      cur_row_q       <= FIRST_ROW;
       in_offset_q     <= 8'd0;
       in_offset_low_q <= 8'd0 - DEPTH;
-    end else begin
-      in_offset_q     <= in_offset_q - DEPTH;
-      in_offset_low_q <= in_offset_low_q - DEPTH;
+    end else if (step_end) begin
+      cur_row_q <= next_row;
+      if (cur_row_q[D-1]) begin
+        in_offset_q     <= in_offset_q - DEPTH;
+        in_offset_low_q <= in_offset_low_q - DEPTH;
+      end
     end
   end
 
@@ -352,31 +283,22 @@ module etu_barrier #(
     assign in_late[p] = in_inc_valid[p] && 8'(in_inc_step[8*p +: 8] - cur_step) >= 8'(DEPTH);
   end
 
-  // An increment and a decrement of one cell in one cycle cancel, so the
-  // cell's clock is enabled only when exactly one of them is asserted.
+  // An increment and a decrement of one cell in one cycle cancel.
   for (genvar r = 0; r < D; r++) begin : g_in_row_cells
     for (genvar p = 0; p < 4; p++) begin : g_in_cell
       logic       up;
       logic       down;
-      logic       cell_clk;
       logic [7:0] count_q;
 
       assign up   = in_inc_valid[p] && !in_late[p] && in_row[p] == 8'(r);
       assign down = dec_valid[p] && cur_row_q[r];
 
-      etu_clock_gate u_cell_gate (
-        .clk       (clk),
-        .enable    (rst || (up != down)),
-        .scan_en   (scan_en),
-        .gated_clk (cell_clk)
-      );
-
-      always_ff @(posedge cell_clk) begin
+      always_ff @(posedge clk) begin
         if (rst) begin
           count_q <= 8'd0;
-        end else if (up) begin
+        end else if (up && !down) begin
           count_q <= count_q + 8'd1;
-        end else begin
+        end else if (down && !up) begin
           count_q <= count_q - 8'd1;
         end
       end

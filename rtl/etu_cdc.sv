@@ -5,7 +5,6 @@ module etu_cdc (
   input  logic        pclk_rst,
   input  logic        tclk,
   input  logic        tclk_rst,
-  input  logic        scan_en,
 
   input  logic        start,
   input  logic [9:0]  addr,
@@ -71,7 +70,6 @@ module etu_cdc (
   logic        req_in_tclk;
   logic        ack_q;
   logic        strobe;
-  logic        rdata_clk;
   logic [31:0] rdata_q;
 
   // pclk half
@@ -210,15 +208,10 @@ module etu_cdc (
     endcase
   end
 
-  etu_clock_gate u_rdata_gate (
-    .clk       (tclk),
-    .enable    (strobe),
-    .scan_en   (scan_en),
-    .gated_clk (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
-    rdata_q <= read_value;
+  always_ff @(posedge tclk) begin
+    if (strobe) begin
+      rdata_q <= read_value;
+    end
   end
 
   assign rdata = rdata_q;

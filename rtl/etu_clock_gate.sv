@@ -3,14 +3,14 @@
 module etu_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic scan_en,
+  input  logic test_mode,
   output logic gated_clk
 );
 
   ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (scan_en),
+    .SE   (test_mode),
     .GCLK (gated_clk)
   );
 

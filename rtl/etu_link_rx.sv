@@ -7,7 +7,6 @@ module etu_link_rx
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         enable,
 
   input  logic [63:0]  rx_data,
@@ -157,21 +156,11 @@ module etu_link_rx
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_word
-    logic        word_clk;
-    logic [63:0] data_q;
-
-    etu_clock_gate u_word_gate (
-      .clk       (clk),
-      .enable    (frame_word && position == 3'(k)),
-      .scan_en   (scan_en),
-      .gated_clk (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      data_q <= port_data;
+    always_ff @(posedge clk) begin
+      if (frame_word && position == 3'(k)) begin
+        rw_data[64*k +: 64] <= port_data;
+      end
     end
-
-    assign rw_data[64*k +: 64] = data_q;
   end
 
   // CRC and window checks
@@ -266,11 +255,12 @@ module etu_link_rx
     end
   end
 
-  // NAK state
+  // NAK state and the sequence number of the next frame
   always_ff @(posedge clk) begin
     if (rst) begin
-      nak_state <= 1'b0;
-      nak_timer <= 6'd0;
+      nak_state  <= 1'b0;
+      nak_timer  <= 6'd0;
+      expect_seq <= 8'd0;
     end else begin
       if (take_replay) begin
         nak_state <= 1'b0;
@@ -283,71 +273,36 @@ module etu_link_rx
       end else if (nak_state) begin
         nak_timer <= nak_timer + 6'd1;
       end
+
+      if (take_replay) begin
+        expect_seq <= word_argument;
+      end else if (reject) begin
+        expect_seq <= accepted;
+      end else if (trailer_ok) begin
+        expect_seq <= expect_seq + 8'd1;
+      end
     end
   end
 
-  // Sequence number of the next frame
-  logic expect_seq_clk;
-
-  etu_clock_gate u_expect_seq_gate (
-    .clk       (clk),
-    .enable    (rst || take_replay || reject || trailer_ok),
-    .scan_en   (scan_en),
-    .gated_clk (expect_seq_clk)
-  );
-
-  always_ff @(posedge expect_seq_clk) begin
-    if (rst) begin
-      expect_seq <= 8'd0;
-    end else if (take_replay) begin
-      expect_seq <= word_argument;
-    end else if (reject) begin
-      expect_seq <= accepted;
-    end else begin
-      expect_seq <= expect_seq + 8'd1;
-    end
-  end
-
-  // Accepted count
-  logic accepted_clk;
-
-  etu_clock_gate u_accepted_gate (
-    .clk       (clk),
-    .enable    (rst || accept),
-    .scan_en   (scan_en),
-    .gated_clk (accepted_clk)
-  );
-
-  always_ff @(posedge accepted_clk) begin
-    if (rst) begin
-      accepted <= 8'd0;
-    end else begin
-      accepted <= accepted + 8'd1;
-    end
-  end
-
-  // Reorder write
+  // Accepted count and reorder write
   always_ff @(posedge clk) begin
     if (rst) begin
+      accepted <= 8'd0;
       rw_valid <= 1'b0;
     end else begin
       rw_valid <= accept;
+      if (accept) begin
+        accepted <= accepted + 8'd1;
+      end
     end
   end
 
-  logic write_clk;
-
-  etu_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (accept),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
-    rw_slot   <= accepted;
-    rw_step   <= word_step;
-    rw_target <= word_target;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      rw_slot   <= accepted;
+      rw_step   <= word_step;
+      rw_target <= word_target;
+    end
   end
 
   assign inc_valid = rw_valid;
@@ -356,67 +311,25 @@ module etu_link_rx
   // Acknowledgments, taken only forward
   logic       take_acks;
   logic [7:0] closed_candidate;
-  logic       recv_ack_load;
-  logic       deliv_ack_load;
-  logic       closed_load;
 
   assign take_acks        = take_control || trailer_ok;
   assign closed_candidate = control_word ? word_argument : word_step - 8'd1;
-  assign recv_ack_load    = take_acks && step_at_or_after(word_recv_ack, peer_recv_ack);
-  assign deliv_ack_load   = take_acks && step_at_or_after(word_deliv_ack, peer_deliv_ack);
-  assign closed_load      = (accept || take_update) && step_at_or_after(closed_candidate, rx_closed);
 
-  // Peer's received acknowledgment
-  logic peer_recv_ack_clk;
-
-  etu_clock_gate u_peer_recv_ack_gate (
-    .clk       (clk),
-    .enable    (rst || recv_ack_load),
-    .scan_en   (scan_en),
-    .gated_clk (peer_recv_ack_clk)
-  );
-
-  always_ff @(posedge peer_recv_ack_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
-      peer_recv_ack <= 8'hFF;
-    end else begin
-      peer_recv_ack <= word_recv_ack;
-    end
-  end
-
-  // Peer's delivered acknowledgment
-  logic peer_deliv_ack_clk;
-
-  etu_clock_gate u_peer_deliv_ack_gate (
-    .clk       (clk),
-    .enable    (rst || deliv_ack_load),
-    .scan_en   (scan_en),
-    .gated_clk (peer_deliv_ack_clk)
-  );
-
-  always_ff @(posedge peer_deliv_ack_clk) begin
-    if (rst) begin
+      peer_recv_ack  <= 8'hFF;
       peer_deliv_ack <= 8'hFF;
+      rx_closed      <= 8'hFF;
     end else begin
-      peer_deliv_ack <= word_deliv_ack;
-    end
-  end
-
-  // Last step received in full
-  logic rx_closed_clk;
-
-  etu_clock_gate u_rx_closed_gate (
-    .clk       (clk),
-    .enable    (rst || closed_load),
-    .scan_en   (scan_en),
-    .gated_clk (rx_closed_clk)
-  );
-
-  always_ff @(posedge rx_closed_clk) begin
-    if (rst) begin
-      rx_closed <= 8'hFF;
-    end else begin
-      rx_closed <= closed_candidate;
+      if (take_acks && step_at_or_after(word_recv_ack, peer_recv_ack)) begin
+        peer_recv_ack <= word_recv_ack;
+      end
+      if (take_acks && step_at_or_after(word_deliv_ack, peer_deliv_ack)) begin
+        peer_deliv_ack <= word_deliv_ack;
+      end
+      if ((accept || take_update) && step_at_or_after(closed_candidate, rx_closed)) begin
+        rx_closed <= closed_candidate;
+      end
     end
   end
 
@@ -435,18 +348,10 @@ module etu_link_rx
     end
   end
 
-  // Peer's NAK argument
-  logic peer_nak_seq_clk;
-
-  etu_clock_gate u_peer_nak_seq_gate (
-    .clk       (clk),
-    .enable    (take_nak),
-    .scan_en   (scan_en),
-    .gated_clk (peer_nak_seq_clk)
-  );
-
-  always_ff @(posedge peer_nak_seq_clk) begin
-    peer_nak_seq <= word_argument;
+  always_ff @(posedge clk) begin
+    if (take_nak) begin
+      peer_nak_seq <= word_argument;
+    end
   end
 
   assign nak_seq = accepted;

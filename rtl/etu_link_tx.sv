@@ -5,7 +5,6 @@ module etu_link_tx
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
   input  logic         enable,
 
   output logic [63:0]  tx_data,
@@ -258,21 +257,13 @@ module etu_link_tx
     end
   end
 
-  // Trailer fields
-  logic trailer_clk;
-
-  etu_clock_gate u_trailer_gate (
-    .clk       (clk),
-    .enable    (send_frame),
-    .scan_en   (scan_en),
-    .gated_clk (trailer_clk)
-  );
-
   // Keep the trailer fields apart, because the slot may refill before the trailer goes out.
-  always_ff @(posedge trailer_clk) begin
-    frame_slot     <= head;
-    trailer_step   <= slot_step[head];
-    trailer_target <= slot_target[head];
+  always_ff @(posedge clk) begin
+    if (send_frame) begin
+      frame_slot     <= head;
+      trailer_step   <= slot_step[head];
+      trailer_target <= slot_target[head];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -345,74 +336,29 @@ module etu_link_tx
     end
   end
 
-  // Slot registers
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic         slot_clk;
-    logic [255:0] data_q;
-    logic [7:0]   step_q;
-    logic [7:0]   target_q;
-
-    etu_clock_gate u_slot_gate (
-      .clk       (clk),
-      .enable    (arrive && land == 1'(s)),
-      .scan_en   (scan_en),
-      .gated_clk (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      data_q   <= rd_data;
-      step_q   <= rd_step;
-      target_q <= rd_target;
-    end
-
-    assign slot_data[s]   = data_q;
-    assign slot_step[s]   = step_q;
-    assign slot_target[s] = target_q;
-  end
-
-  // Replay pointer
-  logic send_ptr_clk;
-
-  etu_clock_gate u_send_ptr_gate (
-    .clk       (clk),
-    .enable    (rst || flush || send_frame),
-    .scan_en   (scan_en),
-    .gated_clk (send_ptr_clk)
-  );
-
-  always_ff @(posedge send_ptr_clk) begin
-    if (rst) begin
-      send_ptr <= 8'd0;
-    end else if (flush) begin
-      send_ptr <= replay_seq;
-    end else begin
-      send_ptr <= send_ptr + 8'd1;
+  always_ff @(posedge clk) begin
+    if (arrive) begin
+      slot_data[land]   <= rd_data;
+      slot_step[land]   <= rd_step;
+      slot_target[land] <= rd_target;
     end
   end
 
-  // Next new sequence number
-  logic next_new_clk;
-
-  etu_clock_gate u_next_new_gate (
-    .clk       (clk),
-    .enable    (rst || (send_frame && !resend)),
-    .scan_en   (scan_en),
-    .gated_clk (next_new_clk)
-  );
-
-  always_ff @(posedge next_new_clk) begin
-    if (rst) begin
-      next_new <= 8'd0;
-    end else begin
-      next_new <= next_new + 8'd1;
-    end
-  end
-
-  // Credit count
+  // Sequence numbers and credit
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_use <= 9'd0;
+      send_ptr <= 8'd0;
+      next_new <= 8'd0;
+      in_use   <= 9'd0;
     end else begin
+      if (flush) begin
+        send_ptr <= replay_seq;
+      end else if (send_frame) begin
+        send_ptr <= send_ptr + 8'd1;
+      end
+      if (send_frame && !resend) begin
+        next_new <= next_new + 8'd1;
+      end
       in_use <= in_use + {8'd0, send_frame && !resend} - (credit_valid ? {1'b0, credit_count} : 9'd0);
     end
   end
@@ -432,32 +378,13 @@ module etu_link_tx
     end
   end
 
-  // Rewind target
-  logic replay_seq_clk;
-
-  etu_clock_gate u_replay_seq_gate (
-    .clk       (clk),
-    .enable    (nak_ok),
-    .scan_en   (scan_en),
-    .gated_clk (replay_seq_clk)
-  );
-
-  always_ff @(posedge replay_seq_clk) begin
-    replay_seq <= peer_nak_seq;
-  end
-
-  // Requested NAK argument
-  logic nak_pending_seq_clk;
-
-  etu_clock_gate u_nak_pending_seq_gate (
-    .clk       (clk),
-    .enable    (nak_req),
-    .scan_en   (scan_en),
-    .gated_clk (nak_pending_seq_clk)
-  );
-
-  always_ff @(posedge nak_pending_seq_clk) begin
-    nak_pending_seq <= nak_seq;
+  always_ff @(posedge clk) begin
+    if (nak_ok) begin
+      replay_seq <= peer_nak_seq;
+    end
+    if (nak_req) begin
+      nak_pending_seq <= nak_seq;
+    end
   end
 
   // Closed step to report
@@ -483,52 +410,23 @@ module etu_link_tx
 
   assign send_acks = send_replay || send_forced || send_nak || send_update || send_trailer;
 
-  // Closed step last sent
-  logic last_closed_clk;
-
-  etu_clock_gate u_last_closed_gate (
-    .clk       (clk),
-    .enable    (rst || send_forced || send_update),
-    .scan_en   (scan_en),
-    .gated_clk (last_closed_clk)
-  );
-
-  always_ff @(posedge last_closed_clk) begin
-    if (rst) begin
-      last_closed <= 8'hFF;
-    end else begin
-      last_closed <= closed_report;
-    end
-  end
-
-  // Acknowledgments last sent
-  logic last_acks_clk;
-
-  etu_clock_gate u_last_acks_gate (
-    .clk       (clk),
-    .enable    (rst || send_acks),
-    .scan_en   (scan_en),
-    .gated_clk (last_acks_clk)
-  );
-
-  always_ff @(posedge last_acks_clk) begin
-    if (rst) begin
-      last_recv  <= 8'hFF;
-      last_deliv <= 8'hFF;
-    end else begin
-      last_recv  <= rx_closed;
-      last_deliv <= delivered;
-    end
-  end
-
-  // Update timer
   always_ff @(posedge clk) begin
     if (rst) begin
+      last_closed  <= 8'hFF;
+      last_recv    <= 8'hFF;
+      last_deliv   <= 8'hFF;
       update_timer <= 6'd0;
-    end else if (send_forced || send_update) begin
-      update_timer <= 6'd0;
-    end else if (update_timer != 6'd63) begin
-      update_timer <= update_timer + 6'd1;
+    end else begin
+      if (send_forced || send_update) begin
+        last_closed  <= closed_report;
+        update_timer <= 6'd0;
+      end else if (update_timer != 6'd63) begin
+        update_timer <= update_timer + 6'd1;
+      end
+      if (send_acks) begin
+        last_recv  <= rx_closed;
+        last_deliv <= delivered;
+      end
     end
   end
 

@@ -5,7 +5,6 @@ module etu_merge
 (
   input  logic          clk,
   input  logic          rst,
-  input  logic          scan_en,
   input  logic [3:0]    peer_enable,
 
   input  logic [31:0]   cnt,
@@ -107,6 +106,7 @@ module etu_merge
   logic [1:0] issue_link;
   logic [7:0] issue_step;
   logic       advance;
+  logic [7:0] read_ptr [4];
 
   assign advance = issue_valid && !stall;
 
@@ -132,36 +132,25 @@ module etu_merge
     end
   end
 
-  // Read pointers
   for (genvar p = 0; p < 4; p++) begin : g_read_ptr
-    logic       read_ptr_clk;
-    logic [7:0] read_ptr;
-
-    etu_clock_gate u_read_ptr_gate (
-      .clk       (clk),
-      .enable    (rst || rd_grant[p]),
-      .scan_en   (scan_en),
-      .gated_clk (read_ptr_clk)
-    );
-
-    always_ff @(posedge read_ptr_clk) begin
+    always_ff @(posedge clk) begin
       if (rst) begin
-        read_ptr <= 8'd0;
-      end else begin
-        read_ptr <= read_ptr + 8'd1;
+        read_ptr[p] <= 8'd0;
+      end else if (rd_grant[p]) begin
+        read_ptr[p] <= read_ptr[p] + 8'd1;
       end
     end
-
-    assign rd_slot[8*p +: 8] = read_ptr;
+    assign rd_slot[8*p +: 8] = read_ptr[p];
   end
 
-  // Arbiter and counts
+  // Arbiter, counts and step
   always_ff @(posedge clk) begin
     if (rst) begin
       rr_band   <= 1'b0;
       rr_link   <= 2'b00;
       dec_valid <= 4'd0;
       step_end  <= 1'b0;
+      cur_step  <= 8'd0;
     end else begin
       if (issue_frame) begin
         rr_band            <= !pick_band;
@@ -169,24 +158,9 @@ module etu_merge
       end
       dec_valid <= issue_frame ? pick_onehot : 4'd0;
       step_end  <= issue_end;
-    end
-  end
-
-  // Current step
-  logic cur_step_clk;
-
-  etu_clock_gate u_cur_step_gate (
-    .clk       (clk),
-    .enable    (rst || step_end),
-    .scan_en   (scan_en),
-    .gated_clk (cur_step_clk)
-  );
-
-  always_ff @(posedge cur_step_clk) begin
-    if (rst) begin
-      cur_step <= 8'd0;
-    end else begin
-      cur_step <= cur_step + 8'd1;
+      if (step_end) begin
+        cur_step <= cur_step + 8'd1;
+      end
     end
   end
 
@@ -239,24 +213,12 @@ module etu_merge
   logic [7:0]   read_target [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_read
-    logic         read_clk;
-    logic [255:0] data_q;
-    logic [7:0]   target_q;
-
-    etu_clock_gate u_read_gate (
-      .clk       (clk),
-      .enable    (r1_valid && r1_frame && r1_link == 2'(p)),
-      .scan_en   (scan_en),
-      .gated_clk (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-      data_q   <= rd_data[256*p +: 256];
-      target_q <= rd_target[8*p +: 8];
+    always_ff @(posedge clk) begin
+      if (r1_valid && r1_frame && r1_link == 2'(p)) begin
+        read_data[p]   <= rd_data[256*p +: 256];
+        read_target[p] <= rd_target[8*p +: 8];
+      end
     end
-
-    assign read_data[p]   = data_q;
-    assign read_target[p] = target_q;
   end
 
   // Band-edge registers
@@ -264,24 +226,12 @@ module etu_merge
   logic [7:0]   band_target [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_band
-    logic         band_clk;
-    logic [255:0] data_q;
-    logic [7:0]   target_q;
-
-    etu_clock_gate u_band_gate (
-      .clk       (clk),
-      .enable    (r2_valid && r2_frame && r2_link[1] == 1'(b)),
-      .scan_en   (scan_en),
-      .gated_clk (band_clk)
-    );
-
-    always_ff @(posedge band_clk) begin
-      data_q   <= read_data[r2_link];
-      target_q <= read_target[r2_link];
+    always_ff @(posedge clk) begin
+      if (r2_valid && r2_frame && r2_link[1] == 1'(b)) begin
+        band_data[b]   <= read_data[r2_link];
+        band_target[b] <= read_target[r2_link];
+      end
     end
-
-    assign band_data[b]   = data_q;
-    assign band_target[b] = target_q;
   end
 
   // Final merge
@@ -324,27 +274,13 @@ module etu_merge
     end
   end
 
-  // Write the tail entry on every valid word, so that the gate enables do
+  // Write the tail entry on every valid word, so that the write enables do
   // not wait for fab_rx_ready. Only the tail pointer follows push.
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
-    logic         queue_clk;
-    logic [255:0] data_q;
-    logic [19:0]  tag_q;
-
-    etu_clock_gate u_queue_gate (
-      .clk       (clk),
-      .enable    (r3_valid && queue_tail == 3'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk)
-    );
-
-    always_ff @(posedge queue_clk) begin
-      data_q <= in_data;
-      tag_q  <= in_tag;
+  always_ff @(posedge clk) begin
+    if (r3_valid) begin
+      queue_data[queue_tail] <= in_data;
+      queue_tag[queue_tail]  <= in_tag;
     end
-
-    assign queue_data[i] = data_q;
-    assign queue_tag[i]  = tag_q;
   end
 
   // Output register
@@ -387,8 +323,7 @@ module etu_merge
     end
   end
 
-  // Delivered step, at the fabric transfer of the end. Keep it on the free
-  // clock, because its load condition follows fab_rx_ready in the same cycle.
+  // Delivered step, at the fabric transfer of the end
   always_ff @(posedge clk) begin
     if (rst) begin
       delivered <= 8'hFF;

@@ -5,6 +5,7 @@ module etu_regs #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_pin,
 
   input  logic        psel,
   input  logic        penable,
@@ -61,12 +62,14 @@ module etu_regs #(
   assign word   = paddr[11:2];
   assign access = psel && penable && !pready_q && !pending_q;
 
-  // Note an access phase that runs through presetn. Its access after the
-  // reset started before it, so it completes with an error. A setup phase
-  // in the last cycles of the reset starts a normal access.
+  // Note an access phase that runs through presetn: one under way at an
+  // edge where the pin is low, or that was marked before. It completes with
+  // an error once the reset ends. rst holds one edge longer than the pin, so
+  // an access phase after a setup phase sampled at the first edge that sees
+  // the pin high is not marked, and is a normal access.
   always_ff @(posedge clk) begin
     if (rst) begin
-      aborted_q <= psel && penable;
+      aborted_q <= psel && penable && (aborted_q || rst_pin);
     end else if (pready_q) begin
       aborted_q <= 1'b0;
     end

@@ -4,7 +4,9 @@ module etu_reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic pin_rst,
+  output logic hold
 );
 
   logic stage1_q;
@@ -24,5 +26,16 @@ module etu_reset_sync (
 
   // bypass in test mode
   assign rst = test_mode ? !reset_n : stage2_q;
+
+  // The pin as the first stage samples it: high from the first edge that
+  // sees the pin low to the first edge that sees it high, one edge before
+  // rst ends.
+  assign pin_rst = test_mode ? !reset_n : stage1_q;
+
+  // rst as a flip-flop output, for the port handshakes: rst is asserted one
+  // edge after the pin falls, so an output register loaded at that edge is
+  // masked until the reset ends. In test mode rst follows the pin, every
+  // register takes the reset at the edge that sees it, and nothing is masked.
+  assign hold = !test_mode && stage2_q;
 
 endmodule

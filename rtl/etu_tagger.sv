@@ -5,7 +5,6 @@ module etu_tagger #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
 
   input  logic         fab_tx_valid,
   output logic         fab_tx_ready,
@@ -99,8 +98,6 @@ module etu_tagger #(
   assign port_distance_next = port_step_q + 8'd1 - retire_step;
   assign port_window        = (incoming && fab_tx_end) ? port_distance_next < DEPTH : port_distance < DEPTH;
 
-  // Keep the step on the free clock, because its load condition follows
-  // fab_tx_valid and fab_tx_end in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       port_step_q <= 8'd0;
@@ -241,23 +238,14 @@ module etu_tagger #(
 
   // Written count and closed step, after the write
   logic [7:0] closed_q;
-  logic       closed_clk;
 
   for (genvar p = 0; p < 4; p++) begin : g_written
-    logic       written_clk;
     logic [7:0] count_q;
 
-    etu_clock_gate u_written_gate (
-      .clk       (clk),
-      .enable    (rst || (wr_valid_q && wr_peer_q == 2'(p))),
-      .scan_en   (scan_en),
-      .gated_clk (written_clk)
-    );
-
-    always_ff @(posedge written_clk) begin
+    always_ff @(posedge clk) begin
       if (rst) begin
         count_q <= 8'd0;
-      end else begin
+      end else if (wr_valid_q && wr_peer_q == 2'(p)) begin
         count_q <= count_q + 8'd1;
       end
     end
@@ -265,17 +253,10 @@ module etu_tagger #(
     assign written[8*p +: 8] = count_q;
   end
 
-  etu_clock_gate u_closed_gate (
-    .clk       (clk),
-    .enable    (rst || wr_last_q),
-    .scan_en   (scan_en),
-    .gated_clk (closed_clk)
-  );
-
-  always_ff @(posedge closed_clk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       closed_q <= 8'hFF;
-    end else begin
+    end else if (wr_last_q) begin
       closed_q <= wr_step_q;
     end
   end

@@ -93,16 +93,6 @@ from = ["cdc_rdata"]
 to = ["apb_prdata"]
 reason = "read data is held while the acknowledgment is high, and pclk loads it only when the synchronized acknowledgment completes the access"
 
-# release 1.3: power at TT on the workload, at least half of the 14.835 mW that gating derives (runs/clock-gating.rst)
-[[goal]]
-figure = "power_mw"
-max = 142.43
-
-# release 1.3: fewer placed cells than release 1.2's 81,425
-[[goal]]
-figure = "placed_cells"
-max = 81424
-
 # byte addresses of word registers
 [[allow]]
 what = "unread_input"

@@ -68,7 +68,9 @@
       "+test=config",
       "+test=random +seed=2",
       "+test=error_storm +seed=3",
-      "+test=bad_peer"
+      "+test=bad_peer",
+      "+test=reset_first_access",
+      "+test=reset_handshakes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -225,6 +225,8 @@ Resets
 ======
 
 ``tclk_rst_n`` and ``presetn`` are active low and asynchronous at the pins, and each is synchronized inside the block in its own domain.
+A transfer at a port of that domain can still complete at the first clock edge after the pin falls, and none completes from the second edge until the internal reset ends, at the second edge that sees the pin high.
+An APB access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high is a normal access, one cycle longer than usual.
 Hold them for at least:
 
 .. list-table:: Minimum reset lengths
@@ -240,6 +242,7 @@ Hold them for at least:
      - the longer of the two
 
 The block samples ``CONFIG`` during a ``tclk`` reset, so a change of ``CONFIG`` takes effect at the next ``tclk_rst_n``.
+Write ``CONFIG`` at least 8 ``tclk`` cycles before a ``tclk`` reset ends or after it ends, never in between (see the ETU interface, Requests that meet).
 A ``presetn`` alone resets the registers and the APB interface while traffic runs on.
 An APB access that needs the ``tclk`` domain while ``tclk_rst_n`` is asserted completes with ``apb_pslverr``.
 
@@ -255,8 +258,7 @@ Test
 ====
 
 Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, and mode ``func`` holds both at 0.
-``scan_en`` opens every clock gate, and ``test_mode`` takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly and each gated register group is clocked only on its enable.
-Change ``test_mode`` and ``scan_en`` only while both clocks are stopped low, because the clock gates latch ``scan_en`` while their clock is low and no view times it against ``tclk``.
+``test_mode`` takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly.
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
 .. list-table:: Scan chains, from ``make scan-sim`` in run signoff-e105a36

@@ -4,7 +4,7 @@ ETU interface
 The ``etu`` block has one functional clock for traffic (``tclk``, 1.0 GHz) and one for registers (``pclk``, 100 MHz).
 Every port is registered inside the block.
 All ports but the APB group, the clocks, the resets and the test group are synchronous to ``tclk``.
-The behaviour behind the ports is given in the ETU specification (``doc/spec.rst``).
+The behaviour behind the ports is given in the ETU specification.
 
 Ports
 =====
@@ -39,7 +39,7 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     - opens every clock gate and bypasses both reset synchronizers, low in ``func`` mode
+     - bypasses both reset synchronizers, low in ``func`` mode
    * - ``scan_in``
      - in
      - ``SCAN_CHAINS``
@@ -211,19 +211,21 @@ Register access
 
 The APB slave follows the APB protocol with wait states.
 An access to a ``pclk`` register completes in the second cycle of its access phase.
-An access to a ``tclk`` register crosses to ``tclk`` and back through a request and acknowledge handshake, and takes about eight ``pclk`` cycles.
+An access to a ``tclk`` register crosses to ``tclk`` and back through a request and acknowledge handshake, and completes in the sixth cycle of its access phase when no reset intervenes.
 Only one access is in flight at a time, because APB has no overlap.
 
-An access completes with ``apb_pslverr`` high when its address is not in the table below, when it writes a read-only register, or when either domain's reset is asserted or was asserted while the access was in flight.
+An access completes with ``apb_pslverr`` high when its address is not in the table below, when it writes a read-only register, when ``presetn`` is asserted or was asserted while the access was in flight, or when it needs the ``tclk`` half and ``tclk_rst_n`` is asserted or was asserted while it was in flight.
 An access that fails for its address or for a read-only register changes nothing.
 A write to a ``tclk`` register that spans a reset may or may not take effect.
-An access phase that runs on through ``presetn`` started before that reset, and completes with ``apb_pslverr`` at once after it, while a setup phase in the last cycles of the reset starts a normal access.
+An access whose setup phase is sampled while ``presetn`` is asserted, or whose access phase runs on through ``presetn``, completes with ``apb_pslverr`` once the reset ends.
+An access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high, or later, is a normal access, and the first of these completes in the third cycle of its access phase, because the internal reset still holds at the next edge.
 A ``tclk`` register access takes effect in the ``tclk`` domain at one clock edge.
 If a ``tclk`` reset begins after that edge, while the acknowledgment is still crossing back, the access may complete normally, with the value read at that edge, because the ``pclk`` half sees the reset only through a synchronizer two ``pclk`` cycles later.
 A read that fails returns zero.
 An access to a ``tclk`` register while ``tclk_rst_n`` is asserted completes with ``apb_pslverr`` within 8 ``pclk`` cycles.
 The ``pclk`` half sees the end of a ``tclk`` reset through a synchronizer, so an access that starts while the crossing is still in reset waits up to 4 ``pclk`` cycles for it before it fails.
-From the second ``pclk`` edge after ``presetn`` is asserted until the reset ends, ``apb_pready`` is low.
+An access can still complete at the first ``pclk`` edge after ``presetn`` falls.
+From the second edge until the internal reset ends, at the second edge that sees ``presetn`` high, ``apb_pready`` is low.
 After an access that spanned a reset, ``apb_pready`` stays low until both halves of the crossing are idle again.
 
 Registers
@@ -267,7 +269,7 @@ Registers
      - tclk
      - RO
      - 0x00000000
-     - bits 7:0 tagger step, 15:8 merge current step, 23:16 window base, 27:24 ``seen`` per link, 31:28 ``running`` per link
+     - bits 7:0 the step that the tagger stamps (at most two steps behind the ends taken at the fabric port), 15:8 merge current step, 23:16 window base, 27:24 ``seen`` per link, 31:28 ``running`` per link
    * - 0x104
      - ``ERROR``
      - tclk
@@ -301,7 +303,7 @@ Requests that meet
    * - A hardware error event and a write of one to the same ``ERROR`` bit in one cycle
      - the bit stays set, so no event is lost
    * - An APB write of ``CONFIG`` while ``tclk_rst_n`` is asserted
-     - the write completes, and the ``tclk`` domain takes the new value if it is written at least 8 ``tclk`` cycles before the reset ends
+     - the write completes, and ``CONFIG`` changes one ``pclk`` cycle before the write completes. The ``tclk`` domain takes the new value if ``CONFIG`` changes at least 8 ``tclk`` cycles before the reset ends, and keeps the old one if it changes after the reset ends. Don't write ``CONFIG`` in between, because such a write can be taken for some peers and not for others.
    * - A retention write and a transmitter read in the same bank
      - the write goes first, and the read waits
    * - Two or more transmitter reads in one cycle
@@ -311,7 +313,7 @@ Requests that meet
    * - Frames of the current step at several reorder buffers
      - round-robin within each band, then between the bands; the order between peers is free, the order within one peer is the order of arrival
    * - A frame and a step end at the fabric inbound port
-     - the end rides on the step's last frame when that frame is issued after every peer has closed the step, and otherwise follows as a transfer with ``fab_rx_frame`` low
+     - the end rides on the step's last frame when every peer's closing word or frame reached the block at least 3 cycles before the trailer of that last frame, never when one arrives after the frame is offered at the fabric port, and either way in between. Otherwise it follows as a transfer with ``fab_rx_frame`` low
    * - A NAK from the peer and a NAK request of the own receiver at one word boundary
      - the REPLAY goes first, then its UPDATE, then the NAK
    * - A good frame of a step and an inbound count decrement of the same cell in one cycle

@@ -4,7 +4,7 @@ Kedge-ETU clock-edge transport unit
 The clock-edge transport unit (ETU) moves 256-bit cross-partition frames between the local emulation fabric and four peer chips, and keeps this chip within a bounded window of emulated steps of its slowest peer.
 Each chip carries four ETUs, one per quadrant.
 This document specifies one of them, the flat ASAP7 hard block ``etu``.
-You find its ports and registers in the interface specification (``doc/interface.rst``), and the checked review cases in the design review (``doc/design_review.rst``).
+You find its ports and registers in the ETU interface, and the checked review cases in the design review.
 The requirements are those of the Kedge-ETU block implementation specification.
 
 .. contents::
@@ -71,13 +71,13 @@ The receiver of a peer's link counts the frames that it has accepted, and uses t
 No sequence number travels in a frame's words, but every frame's CRC is seeded with it (see CRC-32), so a receiver that expects another sequence number rejects the frame.
 Sequence numbers travel openly only in NAK and REPLAY words.
 
-The fabric must keep to three rules, and the tagger enforces the first two:
+The fabric must keep to three rules, and the tagger enforces all three:
 
 * At most 128 frames go to one peer in one step.
   A frame beyond that is accepted, dropped and flagged in ``ERROR.step_overflow``.
 * A frame to a peer that is disabled in ``CONFIG.peer_enable`` is accepted, dropped and flagged in ``ERROR.disabled_peer``.
 * The fabric runs only up to ``fab_run_limit``.
-  The tagger stalls ``fab_tx_ready`` while the current step lies outside the window.
+  The tagger stalls ``fab_tx_ready`` while the current step lies outside the window, so a transfer offered beyond ``fab_run_limit`` waits.
 
 Link protocol
 =============
@@ -135,7 +135,8 @@ Control words
      - delivered acknowledgment
 
 A control word whose CRC fails, or whose type is not listed, is dropped and counted in ``LINK_ERRORS``.
-Once ``seen`` is set, such a word also counts as a rejected frame in ``LINK_ERRORS`` and puts the receiver into the NAK state, because it can be a frame word whose ``ctrl`` bit flipped.
+Once ``seen`` is set, every such word also counts as one rejected frame in ``LINK_ERRORS``, in the NAK state too, and puts the receiver into the NAK state, because it can be a frame word whose ``ctrl`` bit flipped.
+A frame that such a word cuts short is not counted again.
 Otherwise a frame whose five words all had their ``ctrl`` bit flipped would vanish, and the next UPDATE would close its step without it.
 
 CRC-32
@@ -174,7 +175,7 @@ Each end keeps two flags per link:
 * ``seen`` is set when the receiver takes a good INIT.
   From then on the receiver acts on good control words and accepts frames.
 * ``running`` is set when the receiver takes a good INIT with its seen bit set, or any good non-INIT word, after ``seen``.
-  From then on the transmitter stops sending INIT and starts its normal traffic with an UPDATE word.
+  From then on the transmitter stops sending INIT and starts its normal traffic with an UPDATE word, or with a REPLAY and its UPDATE when a NAK from the peer is waiting.
 
 An end that has received a good non-INIT word treats a later good INIT as a link-down error, and so does an end that is ``running`` and takes a good INIT with its seen bit clear.
 The second rule catches a peer that is reset during start-up, after this end started to run on its INIT but before its first non-INIT word.
@@ -190,6 +191,8 @@ Transmitter
 A running transmitter sends, at each word boundary, the first of these that is due:
 
 1. REPLAY(``x``) after a NAK(``x``), then one UPDATE, and then the frames from ``x`` on.
+   A NAK that arrives before the REPLAY of an earlier one is sent is answered by that REPLAY, with the later ``x``.
+   One that arrives after it gets a REPLAY of its own, and the UPDATE follows the last REPLAY.
 2. NAK(``e``) when its own receiver asks for one, ``e`` being that receiver's accepted count.
 3. The next frame, when one is written and not yet sent and fewer than 256 frames are sent to the peer in steps that the barrier has not retired.
 4. An UPDATE, when any of the three cumulative fields (closed step, received acknowledgment, delivered acknowledgment) has changed since it was last sent, or 64 cycles have passed since the last word with those fields.
@@ -214,7 +217,10 @@ A receiver takes frame words in five-word groups.
 It rejects a frame when the CRC fails, when ``valid`` falls or a control word arrives inside a frame, or when the frame is not a duplicate and its step lies outside ``[current step, current step + WINDOW_DEPTH)`` of the merge.
 Duplicates skip the window check, because their steps may already be delivered.
 On a rejection it counts the error, enters the NAK state, and asks its transmitter for NAK(accepted count).
-In the NAK state it drops every frame word, repeats the NAK every 64 cycles, ignores the closed step of every UPDATE, and still acts on every other field of a good control word, so NAKs in both directions at once resolve.
+In the NAK state it drops every frame word, ignores the closed step of every UPDATE, and still acts on every other field of a good control word, so NAKs in both directions at once resolve.
+In the NAK state it asks for the NAK again 64 cycles after its last rejection or request, and the transmitter sends it at its next word boundary.
+A bad control word in the NAK state is a rejection too, and asks for another NAK at once.
+A good control word that cuts a frame short is acted on as in the NAK state.
 It leaves the NAK state on REPLAY(``x``) with ``x`` at most 128 frames before its accepted count, and then discards the first ``accepted - x`` frames as duplicates.
 A REPLAY ahead of the accepted count is ignored.
 A REPLAY(``x``) outside the NAK state sets the same discard count, which covers a repeated NAK.
@@ -249,7 +255,7 @@ A step's row is the row of the ring's first step plus the step's distance from t
 
 The window base is one past the modular minimum of the enabled peers' delivered acknowledgments.
 At least one peer must be enabled.
-With none, the base follows the merge's delivered step, the merge ends empty steps as fast as the fabric takes them, and the tagger stalls, so that configuration carries no traffic.
+With none, the block carries no traffic.
 It is updated in one cycle, so it can jump several steps at once.
 ``fab_run_limit`` is ``base + WINDOW_DEPTH - 1``.
 
@@ -264,7 +270,7 @@ The tagger stamps the current step only while it lies within ``WINDOW_DEPTH`` st
 It writes a frame for a peer only while fewer than 128 of that peer's frames are held, that is, while the write sequence number is less than 128 ahead of the free sequence number.
 
 A disabled peer is taken as acknowledged and closed for every step.
-It is left out of the base and of step completion, its free pointer is not needed, and its link sends nothing.
+It is left out of the base and of step completion, its free pointer is not needed, and its link sends nothing and ignores every word that it receives.
 
 Memories
 ========
@@ -318,7 +324,9 @@ It issues a frame only while the egress queue has room for every frame in flight
 The current step is complete when every enabled peer's received acknowledgment is at or after it, its inbound counts are zero, and no frame of it is in flight.
 The merge then ends the step at the fabric port.
 The end rides on the step's last frame (``fab_rx_end`` with ``fab_rx_frame`` high) when the step is already closed by every peer when that frame is issued, and is otherwise a transfer of its own with ``fab_rx_frame`` low.
-The delivered step becomes the ended step when the fabric takes the end, and the current step moves on by one.
+At the ports, the end rides on the step's last frame when every peer's closing word or frame reached the block at least 3 cycles before the trailer of that last frame, never when one arrives after the frame is offered at the fabric port, and either way in between.
+The current step moves on by one when the merge issues the end, and the delivered step becomes the ended step when the fabric takes it.
+``STATUS`` shows the current step, which can therefore be ahead of the last end that the fabric has taken.
 
 Clocks, resets and modes
 ========================
@@ -367,7 +375,9 @@ Each is synchronized in its own domain by ``etu_reset_sync``, two flip-flops tha
      - the longer of the two
      -
 
-While ``tclk_rst_n`` is asserted, ``fab_tx_ready`` and ``fab_rx_valid`` are low, the links send nothing, and the receivers ignore every word.
+In ``func`` mode the internal reset is asserted at the first edge that sees the pin low and released at the second edge that sees it high.
+A transfer at a port can still complete at the first ``tclk`` edge after ``tclk_rst_n`` falls.
+From the second edge until the internal reset ends, ``fab_tx_ready``, ``fab_rx_valid`` and every ``linkN_tx_valid`` are low, so no transfer completes, the links send nothing, and the receivers ignore every word.
 The tclk domain samples ``CONFIG`` while its reset is asserted and holds it while it runs, so a change of ``CONFIG`` takes effect at the next ``tclk`` reset.
 A ``tclk_rst_n`` alone clears every count, pointer, scoreboard and acknowledgment, and the links start again with INIT.
 The memories keep their contents, which no pointer then reaches.
@@ -377,51 +387,19 @@ A ``presetn`` alone resets the APB slave, ``CONFIG`` and ``SCRATCH`` to their re
 Traffic keeps running with the sampled configuration.
 The ``tclk`` half of the crossing is reset too, so a request that was in flight is dropped.
 
-Each half of the crossing is reset by either reset, so an access that spans a reset of either domain completes with ``apb_pslverr``, and ``apb_pready`` stays low until both halves are idle again.
-No access completes while ``presetn`` is asserted.
+Each half of the crossing is reset by either reset, so an access through the crossing that spans a reset of either domain completes with ``apb_pslverr``, and ``apb_pready`` stays low until both halves are idle again.
+An access can still complete at the first ``pclk`` edge after ``presetn`` falls, and none completes from the second edge until the internal reset ends.
+An access whose setup phase is sampled while ``presetn`` is asserted, or whose access phase runs on through ``presetn``, completes with ``apb_pslverr`` once the reset ends.
+An access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high, or later, is a normal access.
+The first of these completes in the third cycle of its access phase, one cycle later than usual, because the internal reset still holds at the edge after the setup phase.
 
 Modes
 -----
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
-``scan_en`` opens every clock gate, and ``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly.
+``test_mode`` bypasses both reset synchronizers, so the reset pins reach the flip-flops directly.
 The ``tclk`` flip-flops are split into chains of at most 1,000 flip-flops, and the ``pclk`` flip-flops form the last chain.
 In ``func`` mode ``scan_en`` and ``test_mode`` are low.
-
-Clock gating
-------------
-
-A ``tclk`` register group is clocked through its own clock gate when its load enable covers at least 8 flip-flops and is active in less than half of the cycles of the bench's workload.
-Measured on release 1.2 (``runs/clock-gating.rst``), the RTL then holds 367 gates over 9,232 flip-flops, which the flow splits into about 745 gates, for a saving of about 14.6 mW at TT, out of the 14.8 mW that gating every enabled group would save.
-The other 87 enables, over 2,066 flip-flops, keep their feedback muxes, because they cover fewer than 8 flip-flops, are active in most cycles or depend on an input port.
-The groups are listed by unit in the unit descriptions.
-The macros, the ``pclk`` registers, both synchronizers and the registers that load in every cycle stay on the free clock.
-
-Each gate is an ``etu_clock_gate`` next to its registers in the RTL, and its output clocks only that group, which then has no feedback mux.
-The gate latches its enable while ``tclk`` is low and passes the next rising edge only if the latched enable or ``scan_en`` is high.
-Gates are never cascaded.
-
-After global placement the flow splits each gate that clocks more than 16 flip-flops into copies, each clocking at most 16 neighbouring flip-flops, and sizes every gate to ICGx4_ASAP7_75t_L.
-A gate then takes the place of a leaf buffer and drives its flip-flops directly, with 27 ps of delay and 26 ps of slew at TT into 11.5 fF, against 26 ps and 18 ps for a BUFx8 leaf.
-The wrapper keeps ICGx1_ASAP7_75t_R, the cell that the testbench models, and the copies and sizing change no function.
-
-A gate's enable is the group's load condition, and for a group with a reset value it is the load condition or the group's own reset, so that the synchronous reset reaches every flip-flop in every reset cycle.
-In the first cycle after a reset the enables come from registers that have just been reset, and load exactly when the free-running registers with feedback muxes would have loaded.
-Enables are computed in the same cycle from register outputs, never from an input port, so no latency changes (the acknowledgment loop stays at 4 cycles and the replay at 8).
-
-The gate's clock pin sees the edge one gate delay (about 40 ps at SS) before its flip-flops, and the gate needs 45 to 52 ps of enable setup.
-An enable must therefore arrive about 880 ps after the launching edge at SS with the 30 ps setup uncertainty, where a flip-flop input has 946 ps.
-An enable that misses this at placement is computed a cycle early or its group stays on the free clock.
-The enable's setup and hold at the gate are timed like any other path, with the same uncertainty and derates and no exception.
-
-In ``shift`` mode ``scan_en`` opens every gate, so every flip-flop sees every edge and the chains shift through gated registers as through free ones.
-The gates follow ``scan_en`` rather than ``test_mode``, because the reset bypass must leave the function unchanged while ``scan_en`` is low (``test=reset_tclk`` runs traffic with ``test_mode`` high), and because a capture cycle then clocks each group only on its enable, so scan observes the enables.
-``test_mode`` and ``scan_en`` must change only while both clocks are stopped low, because no mode times ``scan_en`` against ``tclk`` at the gates.
-
-The tree is built to every flip-flop as if there were no gates, and each gate then takes the leaf that holds most of its flip-flops, so the gates sit at the leaf level of a tree balanced like release 1.2's.
-The free flip-flops of each leaf get a buffer stage of about a gate's delay (BUFx4, or BUFx8 before more than 10 flip-flops), and each macro a BUFx8 of its own on the nearest leaf, so that every flip-flop and macro pin sits one stage below the leaves.
-The skew target covers every ``tclk`` flip-flop and macro clock pin, gated or not.
-Clock gates are tree cells for the clock-layer rule, so a net that reaches only gates and buffers is a trunk and routes on M5 and M6, and a gate's output net is a leaf.
 
 Pipeline and latency
 ====================
@@ -446,7 +424,7 @@ Run grt-pass1 gave 12,154 um2 of standard cells and 395 um2 of taps after the cl
 With the macros that makes 31,557 um2, so the core must hold 31,557 / 0.56 = 56,352 um2.
 A die of width W at 1.6:1 with a 2.16 um core margin has a core of (W - 4.32) x (1.6 W - 4.32), which reaches that area at W = 191.18 um.
 Rounded up to the 0.432 um grid of the macro columns, the die is 191.376 x 306.202 um, or 58,600 um2, with a core of 187.056 x 301.882 um (56,469 um2) and a utilization of 55.9%.
-The top has placed this outline, so it stays fixed after the clock gates took the feedback muxes out (about 1,300 um2 of synthesized cells). The gated block therefore reads below 56%, and the checks fail only a core fuller than 58%.
+The top has placed this outline, so it stays fixed when a later change takes cells out, and the own checks report a block below 56% and fail only a core fuller than 58%.
 
 Four macro columns run through three bands:
 
@@ -480,7 +458,7 @@ The flow removes those tracks from the routing grid and puts an obstruction over
 M7 carries only via landings between M6 and M8, on free tracks.
 Every cell with five or more signal pins, counted from the LEF, scan flops included, gets one site of padding on each side.
 Clock nets above the leaf level route on M5 and M6.
-Such a trunk is any net from a clock port or a tree cell that reaches only tree cells (buffers, inverters and clock gates), the dummy loads of the tree included.
+Such a trunk is any net from a clock port or a tree cell that reaches only tree cells, the dummy loads of the tree included.
 Its only wire below M5 is the via stack at each of its pins (M4 at a clock port, M1 at a cell).
 The stack's reach beyond the pin is set by the clock cells' pins and the kit's rules, as the table shows, and comes to 0.32 um.
 The worst place for a pin is under the middle of an M5 strap pair, from where the stack climbs on the nearer side of the pair.

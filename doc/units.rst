@@ -36,206 +36,8 @@ Hierarchy
      - ``etu_barrier``
 
 Each SRAM wrapper instantiates its macro as ``u_macro``.
-``etu_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with ``SE`` on ``scan_en``.
+``etu_clock_gate`` instantiates ``ICGx1_ASAP7_75t_R`` with ``SE`` tied to ``test_mode``, and no unit uses it.
 ``etu_sync`` is two flip-flops, named ``stage1_q`` and ``stage2_q``.
-
-Clock gates
-===========
-
-Each unit that holds a gated register group takes ``scan_en`` as an input and passes it to the ``scan_en`` pin of each of its ``etu_clock_gate`` instances.
-A gate is named after its group (``u_slot_gate`` clocks ``slot_data``, ``slot_step`` and ``slot_target`` of one slot) and drives only that group.
-An enable marked with ``rst`` is the load condition or the group's own reset.
-The duty rule applies to a group as a whole, so the egress queue is gated although one of its entries is written in most cycles.
-The duties are those of release 1.2's workload run (``runs/clock-gating.rst``).
-
-.. list-table:: Gated register groups
-   :header-rows: 1
-
-   * - Unit
-     - Gate
-     - Registers
-     - Gates
-     - Flip-flops a gate
-     - Enable
-   * - ``etu_link_tx``
-     - ``g_slot[s].u_slot_gate``
-     - slot ``s`` data, step and target
-     - 2 a link
-     - 272
-     - ``arrive`` and ``land`` equal to ``s``
-   * - ``etu_link_tx``
-     - ``u_trailer_gate``
-     - ``frame_slot``, ``trailer_step``, ``trailer_target``
-     - 1 a link
-     - 17
-     - ``send_frame``
-   * - ``etu_link_tx``
-     - ``u_send_ptr_gate``
-     - ``send_ptr``
-     - 1 a link
-     - 8
-     - ``rst``, ``flush`` or ``send_frame``
-   * - ``etu_link_tx``
-     - ``u_next_new_gate``
-     - ``next_new``
-     - 1 a link
-     - 8
-     - ``rst``, or ``send_frame`` and not ``resend``
-   * - ``etu_link_tx``
-     - ``u_replay_seq_gate``, ``u_nak_pending_seq_gate``
-     - ``replay_seq``, ``nak_pending_seq``
-     - 2 a link
-     - 8
-     - ``nak_ok``, ``nak_req``
-   * - ``etu_link_tx``
-     - ``u_last_closed_gate``
-     - ``last_closed``
-     - 1 a link
-     - 8
-     - ``rst``, ``send_forced`` or ``send_update``
-   * - ``etu_link_tx``
-     - ``u_last_acks_gate``
-     - ``last_recv``, ``last_deliv``
-     - 1 a link
-     - 16
-     - ``rst`` or ``send_acks``
-   * - ``etu_link_rx``
-     - ``g_word[k].u_word_gate``
-     - reorder write data word ``k``
-     - 4 a link
-     - 64
-     - ``frame_word`` and ``position`` equal to ``k``
-   * - ``etu_link_rx``
-     - ``u_write_gate``
-     - ``rw_slot``, ``rw_step``, ``rw_target``
-     - 1 a link
-     - 24
-     - ``accept``
-   * - ``etu_link_rx``
-     - ``u_accepted_gate``
-     - ``accepted``
-     - 1 a link
-     - 8
-     - ``rst`` or ``accept``
-   * - ``etu_link_rx``
-     - ``u_expect_seq_gate``
-     - ``expect_seq``
-     - 1 a link
-     - 8
-     - ``rst``, ``take_replay``, ``reject`` or ``trailer_ok``
-   * - ``etu_link_rx``
-     - ``u_peer_recv_ack_gate``, ``u_peer_deliv_ack_gate``
-     - ``peer_recv_ack``, ``peer_deliv_ack``
-     - 2 a link
-     - 8
-     - ``rst``, or ``take_acks`` with a newer acknowledgment
-   * - ``etu_link_rx``
-     - ``u_rx_closed_gate``
-     - ``rx_closed``
-     - 1 a link
-     - 8
-     - ``rst``, or ``accept`` or ``take_update`` with a newer closed step
-   * - ``etu_link_rx``
-     - ``u_peer_nak_seq_gate``
-     - ``peer_nak_seq``
-     - 1 a link
-     - 8
-     - ``take_nak``
-   * - ``etu_merge``
-     - ``g_read_ptr[p].u_read_ptr_gate``
-     - read slot of reorder buffer ``p``
-     - 4
-     - 8
-     - ``rst`` or ``rd_grant[p]``
-   * - ``etu_merge``
-     - ``u_cur_step_gate``
-     - ``cur_step``
-     - 1
-     - 8
-     - ``rst`` or ``step_end``
-   * - ``etu_merge``
-     - ``g_read[p].u_read_gate``
-     - read data and target of reorder buffer ``p``
-     - 4
-     - 264
-     - ``r1_valid``, ``r1_frame`` and ``r1_link`` equal to ``p``
-   * - ``etu_merge``
-     - ``g_band[b].u_band_gate``
-     - band data and target of band ``b``
-     - 2
-     - 264
-     - ``r2_valid``, ``r2_frame`` and ``r2_link[1]`` equal to ``b``
-   * - ``etu_merge``
-     - ``g_queue[i].u_queue_gate``
-     - egress queue entry ``i``
-     - 5
-     - 276
-     - ``r3_valid`` and ``queue_tail`` equal to ``i``
-   * - ``etu_barrier``
-     - ``g_out_row[r].g_out_cell[p].u_cell_gate``
-     - outbound scoreboard cell
-     - 128
-     - 8
-     - ``rst``, the row's retirement, or an increment of the cell
-   * - ``etu_barrier``
-     - ``g_in_row_cells[r].g_in_cell[p].u_cell_gate``
-     - inbound scoreboard cell
-     - 128
-     - 8
-     - ``rst``, or an increment or a decrement of the cell but not both
-   * - ``etu_barrier``
-     - ``u_retire_gate``
-     - ``retire_q``, ``retire_row_q``
-     - 1
-     - 40
-     - ``rst`` or ``retire_go``
-   * - ``etu_barrier``
-     - ``u_credit_gate``
-     - credit counts
-     - 1
-     - 32
-     - ``retire_go``
-   * - ``etu_barrier``
-     - ``g_free[p].u_free_gate``
-     - free pointer of peer ``p``
-     - 4
-     - 48
-     - ``rst`` or ``go``
-   * - ``etu_barrier``
-     - ``u_cur_row_gate``
-     - ``cur_row_q``
-     - 1
-     - 32
-     - ``rst`` or ``step_end``
-   * - ``etu_barrier``
-     - ``u_in_offset_gate``, ``u_out_offset_gate``
-     - inbound and outbound row offsets
-     - 2
-     - 16
-     - ``rst`` and the step end or retirement at the last row
-   * - ``etu_tagger``
-     - ``g_written[p].u_written_gate``
-     - written count of peer ``p``
-     - 4
-     - 8
-     - ``rst``, or a write for peer ``p``
-   * - ``etu_tagger``
-     - ``u_closed_gate``
-     - ``closed_q``
-     - 1
-     - 8
-     - ``rst`` or ``wr_last_q``
-   * - ``etu_cdc``
-     - ``u_rdata_gate``
-     - ``rdata_q``
-     - 1
-     - 32
-     - ``strobe``
-
-The RTL holds 367 gates over 9,232 flip-flops, and synthesis keeps 3 of the 8 bits of each row offset.
-
-Groups whose enable depends on an input port in the same cycle stay on the free clock, so that no port budget includes a gate's early edge (``delivered`` in ``etu_merge`` on ``fab_rx_ready``, ``port_step_q`` in ``etu_tagger`` on ``fab_tx_end``).
-The other enabled registers keep their feedback muxes.
 
 etu_tagger
 ==========

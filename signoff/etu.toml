@@ -73,7 +73,7 @@ scheme = "synchroniser"
 from = ["u_tclk_reset.stage2_q", "u_pclk_reset.stage2_q"]
 reason = "each half of the crossing sees the other domain's reset through etu_sync"
 
-# configuration bits, static while tclk is in reset
+# configuration bits, static from 8 tclk cycles before the end of a tclk reset, as the interface requires
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.g_config[*].u_sync_config.d"]

@@ -69,8 +69,7 @@
       "+test=random +seed=2",
       "+test=error_storm +seed=3",
       "+test=bad_peer",
-      "+test=reset_first_access",
-      "+test=reset_handshakes"
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -241,7 +241,7 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
    * - 45
      - An APB access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high completes with ``apb_pslverr``, because the slave marked every access phase under way during the internal reset, which holds one edge longer than the pin, as one that ran through the reset.
      - high
-     - The slave marks only an access phase under way at an edge where the pin is low (the synchronizer's first stage), or one marked before. That first access is normal, and completes in the third cycle of its access phase.
+     - The slave marks only an access phase under way at two edges of the internal reset or more, since one under way at only its last edge follows a setup phase sampled at the first edge that sees the pin high. That first access is normal, and completes in the third cycle of its access phase. The synchronizer's first stage feeds only its second, as the crossing rule asks (a first fix that read it failed the signoff command's crossing check in run release-9641ebe).
      - ``test=reset_first_access``
    * - 46
      - ``fab_tx_ready``, ``fab_rx_valid``, every ``linkN_tx_valid`` and ``apb_pready`` are registered and see the internal reset one edge after it is asserted, so for one cycle they offer a transfer that the logic behind them, already in reset, then loses.

@@ -76,7 +76,6 @@ module etu #(
   logic tclk_rst;
   logic pclk_rst;
   logic tclk_hold;
-  logic pclk_pin_rst;
   logic pclk_hold;
 
   etu_reset_sync u_tclk_reset (
@@ -84,7 +83,6 @@ module etu #(
     .reset_n   (tclk_rst_n),
     .test_mode (test_mode),
     .rst       (tclk_rst),
-    .pin_rst   (),
     .hold      (tclk_hold)
   );
 
@@ -93,7 +91,6 @@ module etu #(
     .reset_n   (presetn),
     .test_mode (test_mode),
     .rst       (pclk_rst),
-    .pin_rst   (pclk_pin_rst),
     .hold      (pclk_hold)
   );
 
@@ -227,7 +224,6 @@ module etu #(
   ) u_regs (
     .clk         (pclk),
     .rst         (pclk_rst),
-    .rst_pin     (pclk_pin_rst),
     .psel        (apb_psel),
     .penable     (apb_penable),
     .pwrite      (apb_pwrite),

@@ -5,7 +5,6 @@ module etu_regs #(
 ) (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_pin,
 
   input  logic        psel,
   input  logic        penable,
@@ -57,19 +56,24 @@ module etu_regs #(
   logic [2:0]  wait_q;
   logic        refused;
   logic        aborted_q;
+  logic        reset_access_q;
   logic        spanned;
 
   assign word   = paddr[11:2];
   assign access = psel && penable && !pready_q && !pending_q;
 
-  // Note an access phase that runs through presetn: one under way at an
-  // edge where the pin is low, or that was marked before. It completes with
-  // an error once the reset ends. rst holds one edge longer than the pin, so
-  // an access phase after a setup phase sampled at the first edge that sees
-  // the pin high is not marked, and is a normal access.
+  // Note an access phase that runs through presetn, so that it completes
+  // with an error once the reset ends. rst holds one edge past the first
+  // edge that sees the pin high, so an access phase under way at only the
+  // last edge of rst follows a setup phase sampled at that first edge and is
+  // a normal access. One under way at two edges of rst or more is marked.
+  always_ff @(posedge clk) begin
+    reset_access_q <= rst && psel && penable;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      aborted_q <= psel && penable && (aborted_q || rst_pin);
+      aborted_q <= psel && penable && (aborted_q || reset_access_q);
     end else if (pready_q) begin
       aborted_q <= 1'b0;
     end

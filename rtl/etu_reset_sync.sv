@@ -5,7 +5,6 @@ module etu_reset_sync (
   input  logic reset_n,
   input  logic test_mode,
   output logic rst,
-  output logic pin_rst,
   output logic hold
 );
 
@@ -26,11 +25,6 @@ module etu_reset_sync (
 
   // bypass in test mode
   assign rst = test_mode ? !reset_n : stage2_q;
-
-  // The pin as the first stage samples it: high from the first edge that
-  // sees the pin low to the first edge that sees it high, one edge before
-  // rst ends.
-  assign pin_rst = test_mode ? !reset_n : stage1_q;
 
   // rst as a flip-flop output, for the port handshakes: rst is asserted one
   // edge after the pin falls, so an output register loaded at that edge is

@@ -523,6 +523,66 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+   * - so-func at 9641ebe
+     - 9641ebe, ``signoff run --only lock,design,bench,mutants,coverage`` (at 754b49b it failed ``design/bench/runs``, 13 runs against at most 12)
+     - 32
+     - RTL checks: 5 passed, bench 16 of 16 items, coverage 100% and 100%, mutants 29 of 30 and 19 of 20
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - rel-3caa29d
+     - 3caa29d, ``make gds NUM_CORES=15`` in a fresh clone with an empty build folder (3:45:38)
+     - 32
+     - GDS; 2 of 181 trunks left with markers after eight trunk rounds, every held route in one attempt (``runs/reset-mends.rst``)
+     - 81,825 placed, 2,304 hold-fix
+     - +16.4
+     - not read
+     - +10.1
+     - 0
+     - 0 router violations
+   * - release-9641ebe
+     - 9641ebe, ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`` on rel-3caa29d's block, nothing rebuilt (26:17)
+     - 32
+     - SIGNOFF FAIL: 27 passed, failed crossings (the ``presetn`` synchronizer's first stage read by the APB slave) and clocks (``pclk`` slew 76.9 ps at TT); own clock-layer check failed (0.3 um), scan-sim, xsim and record passed
+     - 81,825
+     - +16.4
+     - not read
+     - +10.1, +6.6, +2.0 at SS, TT, FF
+     - 0
+     - 0 markers on 124 windows
+   * - handoff-9641ebe
+     - ``make handoff-trial NUM_CORES=4`` on release-9641ebe's views (6:03)
+     - 32
+     - every view read, every model at the netlist's worst slack
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - ci-9641ebe
+     - ``bash .ci/run`` at 9641ebe in a fresh clone with an empty HOME, lowest priority beside rel-3caa29d
+     - 32
+     - passed in 27:34
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - cross-21e1bfc
+     - 21e1bfc, ``signoff run --only crossings,structure`` on a database linked from ``make synth`` (no layout, no scan)
+     - 32
+     - crossing item ``reset/tclk_rst_n`` passes (4 crossings); ``unlisted/shift`` and the structure check fail for the missing scan chains only
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -545,5 +605,6 @@ Records of the runs that decided something:
 * ``runs/release-1.1.rst``: ``make signoff`` with the release bars from an empty build folder at the commit of release 1.1, and the hand-off trial on its views.
 * ``runs/power-recovery.rst``: release 1.1's block measured for power and hold, the targets of the next release, the hold repair trials, the flow's own trunk route and the candidate block.
 * ``runs/release-1.2.rst``: ``make signoff`` from an empty build folder at the commit of release 1.2, the release run and the hand-off trial on its block, before and after.
+* ``runs/reset-mends.rst``: the two reset faults at the ports, their fixes and bench run, and the layout and sign-off of the first fixed RTL.
 * ``runs/router-markers.rst``: the router's own markers against the kit's deck in its drawn windows, on release 1.1 and 1.2, and the DRC draws with ``--seed``.
 * ``runs/clock-gating.rst``: the gating measurement on release 1.2, the target of release 1.3, the review, RTL and bench of the gates, and the clock-tree trials.

@@ -2,11 +2,11 @@
 
 `etu` is the clock-edge transport unit of the Kedge emulation processor, a flat ASAP7 hard block with 18 fakeram macros.
 It moves 256-bit cross-partition frames between the local emulation fabric and four peer chips over 64-bit links at 1.0 GHz, four frames every five cycles each way, and keeps the chip within a window of emulated steps of its slowest peer.
-The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the unit ports in `doc/units.rst`, and the review cases in `doc/design_review.rst`.
+The ETU specification (`doc/spec.rst`) describes the design, the ETU interface (`doc/interface.rst`) its ports and registers, the unit descriptions (`doc/units.rst`) the unit ports, the integration guide (`doc/integration.rst`) what the top must do, and the design review (`doc/design_review.rst`) the review cases. The documents describe main's RTL, which differs from release 1.2's in the reset mends below.
 
 ![Routed etu of release 1.2 (run signoff-e105a36): reorder buffers (blue) in the north and south bands, retention banks (orange) in the middle band, standard cells in green](runs/etu-route-1.2.png)
 
-**Release 1.2** is the current release of etu, and its block is **signed off**. Main has moved on toward release 1.3, which gates the tclk registers' clocks and is not signed off (next section).
+**Release 1.2** is the current release of etu, and its block is **signed off**. Its RTL has two reset faults at the ports, which main mends; main's block is not laid out and signed off yet (next section), so release 1.2 stays the release.
 `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` built it at commit e105a36 in a fresh clone with an empty build folder and the locked limits beside it, in 4:57:35 at fifteen threads (run signoff-e105a36, `runs/release-1.2.rst`): the flow from RTL to GDS with the clock trunks routed first and held, the hand-off views, `signoff run signoff/etu.toml --record` and the own checks, every one passing, the clock-layer check with 0.0 um of trunk wire off M5 and M6 past the reach of a pin's via stack.
 `signoff run signoff/etu.toml --release` in the same clone on that block, against the rows that run wrote into `runs/signoff.csv` (commit 1f4edc9), ended with `SIGNOFF PASS etu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` (run release-e105a36).
 `make handoff-trial` on the views of that run read every view, and every model reads the routed netlist's worst slack in each port group, corner and mode (run handoff-e105a36).
@@ -17,20 +17,29 @@ Release 1.1 (commit 1fe3053, records fed285a, `runs/release-1.1.rst`), a clock-l
 
 `runs/etu-trunks-eco.png` and `runs/etu-trunks-1.0.png` show the trunks of release 1.1 and 1.0 in the same way, and `runs/etu-route.png` their placement.
 
-## Toward release 1.3: clock gating of the tclk registers
+## Main after release 1.2: reset mends at the ports, not yet signed off
 
-Main holds the gated RTL and flow of the coming release 1.3, which is **not signed off**: release 1.2 above stays the release and builds from 1f4edc9.
-`runs/clock-gating.rst` records the work, and `doc/spec.rst` (Clocks, resets and modes, Clock gating) and `doc/units.rst` (Clock gates) describe the gates.
+Two reset faults at the ports lie in release 1.2's RTL (design review cases 45 and 46, run record `runs/reset-mends.rst`). Both come from the two-flop reset synchronizers, which assert the internal reset at the first edge that sees the pin low and release it at the second edge that sees it high.
 
-* Measurement on release 1.2 (`make gating-table`, runs gating-3ea9858 and gating-757b7d8): 11,283 of 12,415 tclk register bits have a load enable, and gating every enabled group at its duty on the workload saves 14.835 mW net at TT with the flow's gates, so release 1.3 aims at 142.43 mW or less (release 1.2's 149.85 mW less half the saving); the goals for power and placed cells stand in `signoff/etu.toml`, the hold-fix bound of 3,800 in `make check-layout`.
-* The plan was reviewed before the RTL (design review cases 28 to 43), which moved the gates to the leaf level and bounded the enable delay; the bench on the gated RTL added case 44, so the gates' `SE` follows `scan_en`, not `test_mode`.
-* The RTL holds 367 `etu_clock_gate` instances over 9,232 flip-flops, without their feedback muxes. The locked bench passes 11 of 11 runs with the four goals met, coverage is 100% of lines and branches, mutants 90% and 95% (run so-func), and `make xsim` passes. Synthesis gives 61,341 cells where release 1.2 had 76,259.
-* The flow splits each gate after global placement into copies of at most 16 flip-flops within 20 um and sizes them to ICGx4_ASAP7_75t_L (1,004 gates), builds the tree to every flip-flop as if there were no gates, puts each gate on the leaf of most of its flip-flops, gives each leaf's free flip-flops a buffer stage of a gate's delay and each macro a BUFx8 of its own. The skew check reads that tree at 53.8, 42.7 and 37.2 ps at SS, TT and FF with placement parasitics (release 1.2's tree: 54.2 ps at SS); the first trials with the tree builder's own handling of gates read 84 to 238 ps.
-* Utilization falls to 52.4% at placement (run cg-304d898) and 53.7% at global route (run cg-89bbdc4), because the outline stays where the top placed it; the own checks now report utilization and fail only above 58%.
-* CI rehearsal ci-2190435 (fresh clone, empty HOME, lowest priority beside the flow) passed in 20:31.
+* An APB access whose setup phase is sampled at the first `pclk` edge that sees `presetn` high completes with `apb_pslverr` in release 1.2. On main the slave marks only an access phase under way at two edges of the internal reset or more, so that access is normal and completes in the third cycle of its access phase.
+* In release 1.2, `fab_tx_ready`, `fab_rx_valid`, every `linkN_tx_valid` and `apb_pready` offer a transfer for one cycle after the internal reset has taken hold, which the logic behind them then loses. On main each is masked at the top by the second synchronizer stage, a flip-flop (low in test mode), so a transfer can complete at the first edge after the pin falls and none from the second edge until the internal reset ends.
 
-Not done yet: the gated block has not been routed and signed off, so power at TT, setup, hold, skew after routing, IR drop, DRC (with `--seed 1` to `--seed 4`), equivalence, gate-level runs, crossings and the hand-off trial are not measured, and release 1.3 is not made.
-Run cg-89bbdc4 reached the trunk stage: with the gates every leaf net drives tree cells, so 1,529 nets are trunks (release 1.2: 181), and the trunks alone took 42:54 and ended with 154 markers at pins on M2 to M4 against the fence of their pin windows, where release 1.2's took 19:12 and ended clean. Most of those markers sit at leaf buffers, whose input and output now both need a via stack to M5 within the reach of one small cell (`runs/clock-gating.rst`). Making that stage converge, and the shift-mode views that OpenSTA can time through the gates, come next.
+The bench run `test=reset_edges` tests both. It fails on release 1.2's RTL with 29 check failures and passes on main's, where the bench passes 12 of 12 runs. Run so-func at 9641ebe (`--only lock,design,bench,mutants,coverage`) passed: bench 16 of 16 items, 100% of lines and branches, mutants 29 of 30 and 19 of 20 in control logic, the two known survivors.
+
+Main's flow, constraints and sign-off configuration are release 1.2's. A block with the first version of the mends (commit 3caa29d) was laid out from an empty build folder (run rel-3caa29d, `make gds` in 3:45:38 at fifteen threads) and run through `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release` at 9641ebe (run release-9641ebe, 26:17): `SIGNOFF FAIL etu (not signed off): 27 passed; failed: crossings, clocks`, and the own clock-layer check failed, while scan-sim, xsim, the record (20 of 20 within 2% of release 1.2's rows) and the hand-off trial passed.
+
+* crossings: that version read the `presetn` synchronizer's first stage in the APB slave. Commit 21e1bfc reads synchronized signals only; the crossing item passes on a netlist linked from its synthesis (run cross-21e1bfc). Its block is not laid out.
+* clocks: one `pclk` net (a BUFx12 into 10 flip-flops over 49 um, 87.9 um of M2 and M3 wire) reads 76.9 ps of slew at TT against 60.
+* clock layers: one trunk leaves 0.3 um of M4 wire past the reach of its pins, at a BUFx12 whose dummy load the placer put in the row directly above it.
+
+The next layout of main must mend the last two in the flow, and then sign off with the release bars. Power at TT was 150.10 mW, setup +16.4 ps at SS, hold +10.1, +6.6 and +2.0 ps at SS, TT and FF, 81,825 placed cells of which 2,304 hold-fix (run release-9641ebe).
+
+![Routed etu of run rel-3caa29d, not signed off](runs/etu-route-rel-3caa29d.png)
+
+## Clock gating toward release 1.3, paused
+
+The gated RTL and flow of the coming release 1.3 stand at commit 131098b and are not on main: 367 `etu_clock_gate` instances over 9,232 `tclk` flip-flops, split by the flow into leaf-level copies, for a measured saving of 14.835 mW at TT (`runs/clock-gating.rst`, design review cases 28 to 44).
+That work is not signed off. Its block reached the trunk stage, which did not converge (1,529 trunks, since every leaf net then drives tree cells), and its RTL does not carry the reset mends, which must be carried over when the work goes on.
 
 ## Release 1.2: hold recovery, and the trunks routed by the flow
 
@@ -98,8 +107,8 @@ The estimate of about 48,000 placed cells is therefore corrected to 87,000 in `d
 
 ## RTL freeze and outline
 
-The RTL is frozen as of commit 2196cfa.
-From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs signoff's coverage check.
+The RTL was frozen as of commit 2196cfa.
+From then on an RTL change needs a reason from a report, a review or a failing test, and CI runs signoff's coverage check. The reset mends on main have the failing bench run `test=reset_edges`.
 The outline was fixed at the same point from the cell area of the routed block: 31,557 um2 of cells, taps and macros at 56% needs a core of 56,352 um2, which at 1.6:1 with a 2.16 um margin gives a die of 191.376 x 306.202 um, or 58,600 um2, rounded up to the macro grid (`doc/spec.rst`, Floorplan).
 
 ## What is closed and what is open
@@ -120,7 +129,9 @@ Closed:
 Open:
 
 * CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of release 1.1's commit, ci-1fe3053, passed in 28:56 beside the first stages of the release build): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block. No rehearsal of release 1.2's commit was run.
-* `make signoff` from an empty build folder took 4:57:35 at fifteen threads (run signoff-e105a36), 2:25 within the 5 hours, of which 39:21 went to two route attempts of the first routed ECO that stopped with DRT-1231 on scan-enable pins; the route took its third and last attempt, so one more such stop would have failed the run. 46502ab lists those pins and allows five attempts; it was taken back for the release (cac282a) and is on main again since ecd914e, so a rebuild of main's flow starts that stage with all five pins listed (not yet run).
+* Main's reset mends are not in a signed-off block (section above): the block of 21e1bfc is not laid out, and the `pclk` leaf slew and the trunk beside its dummy load that failed run release-9641ebe have no fix in the flow yet.
+* `make signoff` from an empty build folder took 4:57:35 at fifteen threads for release 1.2 (run signoff-e105a36), 39:21 of it in two route attempts of the first routed ECO that stopped with DRT-1231. With those pins listed and five attempts allowed (since ecd914e), run rel-3caa29d routed that stage in one attempt, and its `make gds` and `make signoff` took 3:45:38 and 26:17.
+* The CI rehearsal ran at 9641ebe (ci-9641ebe, 27:34 beside the flow, passed), not at the last commit, which changes the APB slave, the reset synchronizer and documents.
 * DRC runs on 124 of the die's 620 windows of 10 um in every run, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um); the draws with `--seed 1` to `--seed 4` on release 1.2's block were started beside its release run and stopped before they reported, so the other windows are not judged yet, and 42,123 markers in 15 rules that stock blocks break too are left unjudged by the signoff command.
 * The router's own check reports markers that signoff's routing check does not count, on release 1.2's block 939 of one net alone, 21 of one trunk alone and 87 between two other nets, none between a trunk and another net; in the deck's drawn windows none has a marker of a rule that stock blocks don't break near it, and those outside the drawn windows are not judged by the deck.
 * The held routes grow the trunk shapes by the keep-out on M4 to M7 only, so the last ECO's check still found 6 markers between a trunk and another net, all M2 end-of-line keep-out, and one keep-out route of 30:36 was needed.
@@ -133,8 +144,10 @@ Known weaknesses:
 * `WINDOW_DEPTH` 128 is not supported, and 127 is the limit (`doc/spec.rst`, Steps, windows and sequence numbers), so `make sim-depth` runs depths 48 and 127 in place of 128.
 * The bench checks the order between peers only where the specification fixes it, and its `test_mode` checks keep `scan_en` low.
 * An APB access whose `tclk` half acted before a `tclk` reset can complete without `apb_pslverr`, as `doc/interface.rst` states, because the `pclk` half sees that reset two cycles late.
-* On release 1.2's RTL two mutants survive: a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word. On main's gated RTL four survive (run so-func, listed in `runs/clock-gating.rst`): the same reset mutant, `send_update` stuck high in a gate's enable, a scoreboard cell's gate clock inverted, and one bit of a step comparison stuck low.
-* OpenSTA passes no edge through a clock gate whose `SE` is held at 1, as mode `shift` holds `scan_en`, so the gated flip-flops are untimed in OpenSTA in that mode. The floorplan check holds the gates' `SE` at 0 for its check of unconstrained endpoints; the shift-mode timing views and the hand-off trial do not yet, so on the gated block their shift models would leave those flip-flops out, and a top that times mode `shift` in OpenSTA meets the same limit.
+* Two mutants survive on release 1.2's RTL and on main's (run so-func at 9641ebe): a stuck reset in a reorder read grant, which changes only the first reset cycle, and a transmitter's `send_acks` stuck high, whose changes still leave in a later control word. On the gated RTL at 131098b four survive (listed in `runs/clock-gating.rst`).
+* `test=reset_edges` checks the handshake outputs at the ports, not that the receivers ignore the words that arrive during a reset, what becomes of a frame taken at the first edge, both resets at once, or resets with `test_mode` high. The bench runs the RTL with zero delays, so where the pin falls within a cycle does not matter to it.
+* On main the mask puts an AND gate between `u_tclk_reset.stage2_q` and `fab_tx_ready`, which read +46.7 ps of output setup slack at SS in run release-9641ebe, and that block's `tclk` port skew read 46.4 ps against the 50 ps bar (release 1.2: 20.1 ps), not analysed.
+* On the gated RTL at 131098b, OpenSTA passes no edge through a clock gate whose `SE` is held at 1, as mode `shift` holds `scan_en`. The floorplan check holds the gates' `SE` at 0 for its check of unconstrained endpoints; the shift-mode timing views and the hand-off trial do not yet.
 * The clock-layer check counts a trunk shape within 0.32 um of one of its pins as pin access, the reach of a via stack past one neighbour's track and an M5 strap pair; a stack that must pass more occupied tracks counts as a miss.
 * Mode `func` holds `scan_en` low and mode `shift` holds it high, so no view and neither mode times its switch between shift and capture.
 * The hand-off timing models of release 1.0 were optimistic by 46 to 96 ps at the `tclk` inputs. Those of release 1.1 and 1.2 read the routed netlist's worst slack in every port group at every corner and mode in the hand-off trial (runs handoff-1fe3053 and handoff-e105a36), but only with ideal clocks and the SDC's drivers and loads, only in OpenSTA, and with a second clock-to-output group per output that a timer keeping one group per arc would lose.
@@ -155,4 +168,4 @@ The flow needs OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and 
 Release 1.2's `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` at e105a36 from an empty build folder (run signoff-e105a36) took 4:57:35 with a peak of 34.1 GB in one process: 4:23:33 for the flow to GDS, 39:21 of it in two route attempts of the first routed ECO that stopped with DRT-1231, and 34:03 for the views, the signoff command and the own checks side by side; the stage times are in `runs/release-1.2.rst` (release 1.1's took 5:30:23, `runs/release-1.1.rst`).
 The detailed routes and the router's check of the whole block need 32 to 37 GB each, so run one at a time on a 47 GB machine (a check beside a route got that route killed by the kernel once, `runs/trunks.rst`).
 `signoff` refuses `--release` with `--record`, so the record rows of `runs/signoff.csv` come from a run with `SIGNOFF_ARGS=--record` and the release run compares against them.
-Other targets: `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`; `scripts/hold_classes.tcl`, `scripts/power_classes.py` and `scripts/router_markers.py` measure hold slack by endpoint class, power by class and the router check's markers (`runs/power-recovery.rst`).
+Other targets: `make gating-table` (the clock-gating measurement of `runs/clock-gating.rst`), `make handoff` (the hand-off views in `build/handoff`), `make handoff-trial` (the views read as a top reads them), `make sim` (the bench with the project's own cell models), `make sim-depth` (depths 48 and 127), `make model` (Murphi models, outside CI), `make groute` (trial global route on the placed block), and `make check-layout-bad`, `make scan-sim-bad` and `make xsim-bad`; `scripts/hold_classes.tcl`, `scripts/power_classes.py` and `scripts/router_markers.py` measure hold slack by endpoint class, power by class and the router check's markers (`runs/power-recovery.rst`).

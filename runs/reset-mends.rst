@@ -146,5 +146,5 @@ Not done
 ========
 
 * The block of 21e1bfc is not laid out, so no block carries both mends and signs off. The next layout must also mend the ``pclk`` leaf slew and the trunk beside its dummy load.
-* The CI rehearsal ran at 9641ebe (27:34, passed), not at the landing commit, which differs from it in the APB slave, the reset synchronizer and the documents.
+* CI rehearsal ci-438cc6f (a fresh clone of 438cc6f, which holds 21e1bfc, with an empty HOME) passed in 22:50.
 * DRC with ``--seed 1`` to ``--seed 4`` did not run.

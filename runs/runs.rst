@@ -573,6 +573,16 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+   * - ci-438cc6f
+     - ``bash .ci/run`` at 438cc6f in a fresh clone with an empty HOME, on an otherwise idle machine
+     - 32
+     - passed in 22:50
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
    * - cross-21e1bfc
      - 21e1bfc, ``signoff run --only crossings,structure`` on a database linked from ``make synth`` (no layout, no scan)
      - 32

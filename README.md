@@ -128,10 +128,10 @@ Closed:
 
 Open:
 
-* CI takes 24:20 on an idle machine against the aim of 20 (run ci-e9019dd in `runs/ci-time.rst`; the rehearsal of release 1.1's commit, ci-1fe3053, passed in 28:56 beside the first stages of the release build): global placement alone takes over 16, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block. No rehearsal of release 1.2's commit was run.
+* Global placement alone takes over 16 minutes of CI, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block (`runs/ci-time.rst`).
 * Main's reset mends are not in a signed-off block (section above): the block of 21e1bfc is not laid out, and the `pclk` leaf slew and the trunk beside its dummy load that failed run release-9641ebe have no fix in the flow yet.
 * `make signoff` from an empty build folder took 4:57:35 at fifteen threads for release 1.2 (run signoff-e105a36), 39:21 of it in two route attempts of the first routed ECO that stopped with DRT-1231. With those pins listed and five attempts allowed (since ecd914e), run rel-3caa29d routed that stage in one attempt, and its `make gds` and `make signoff` took 3:45:38 and 26:17.
-* The CI rehearsal ran at 9641ebe (ci-9641ebe, 27:34 beside the flow, passed), not at the last commit, which changes the APB slave, the reset synchronizer and documents.
+* CI takes 22:50 on an idle machine (rehearsal ci-438cc6f, a fresh clone of 438cc6f with an empty HOME, passed) against the aim of 20; ci-9641ebe passed in 27:34 beside the flow.
 * DRC runs on 124 of the die's 620 windows of 10 um in every run, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um); the draws with `--seed 1` to `--seed 4` on release 1.2's block were started beside its release run and stopped before they reported, so the other windows are not judged yet, and 42,123 markers in 15 rules that stock blocks break too are left unjudged by the signoff command.
 * The router's own check reports markers that signoff's routing check does not count, on release 1.2's block 939 of one net alone, 21 of one trunk alone and 87 between two other nets, none between a trunk and another net; in the deck's drawn windows none has a marker of a rule that stock blocks don't break near it, and those outside the drawn windows are not judged by the deck.
 * The held routes grow the trunk shapes by the keep-out on M4 to M7 only, so the last ECO's check still found 6 markers between a trunk and another net, all M2 end-of-line keep-out, and one keep-out route of 30:36 was needed.

@@ -5,7 +5,7 @@ The plan was reviewed before design work against the Kedge-ETU block implementat
 Each case below was worked through the plan step by step, and the plan was changed as stated.
 The last column names the test or run that covers the case.
 Cases 25 to 27 were found later, by the flow, the four-state simulation and the bench.
-Cases 28 to 43 come from the review of the clock-gating plan of release 1.3, made before its RTL, and case 44 from the testbench on the gated RTL; that RTL and its flow are at commit 131098b and not in release 1.2.1.
+Cases 28 to 43 come from the review of the clock-gating plan of release 1.3, made before its RTL, and case 44 from the testbench on the gated RTL; that RTL and its flow are at commit 131098b and not in release 1.2.
 Cases 45 and 46 were found in release 1.2's RTL after its release, by a probe of the ports around each reset.
 Bench runs are named by their plusargs (``test=workload``), and the protocol models by their file (``model/link.m``, ``model/pipeline.m``).
 
@@ -241,7 +241,7 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
    * - 45
      - An APB access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high completes with ``apb_pslverr``, because the slave marked every access phase under way during the internal reset, which holds one edge longer than the pin, as one that ran through the reset.
      - high
-     - The slave marks only an access phase under way at two edges of the internal reset or more, since one under way at only its last edge follows a setup phase sampled at the first edge that sees the pin high. That first access is normal, and completes in the third cycle of its access phase. The synchronizer's first stage feeds only its second, as the crossing rule asks (a first fix that read it failed the signoff command's crossing check in run release-9641ebe).
+     - The slave marks only an access phase under way at two edges of the internal reset or more, since one under way at only its last edge follows a setup phase sampled at the first edge that sees the pin high. That first access is normal, and completes one cycle later than usual. The synchronizer's first stage feeds only its second, as the crossing rule asks (a first fix that read it failed the signoff command's crossing check in run release-9641ebe).
      - ``test=reset_first_access``
    * - 46
      - ``fab_tx_ready``, ``fab_rx_valid``, every ``linkN_tx_valid`` and ``apb_pready`` are registered and see the internal reset one edge after it is asserted, so for one cycle they offer a transfer that the logic behind them, already in reset, then loses.

@@ -226,7 +226,7 @@ Resets
 
 ``tclk_rst_n`` and ``presetn`` are active low and asynchronous at the pins, and each is synchronized inside the block in its own domain.
 A transfer at a port of that domain can still complete at the first clock edge after the pin falls, and none completes from the second edge until the internal reset ends, at the second edge that sees the pin high.
-An APB access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high is a normal access, one cycle longer than usual.
+The ETU interface (Register access) gives the rules of APB accesses around ``presetn``.
 Hold them for at least:
 
 .. list-table:: Minimum reset lengths

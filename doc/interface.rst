@@ -218,7 +218,8 @@ An access completes with ``apb_pslverr`` high when its address is not in the tab
 An access that fails for its address or for a read-only register changes nothing.
 A write to a ``tclk`` register that spans a reset may or may not take effect.
 An access whose setup phase is sampled while ``presetn`` is asserted, or whose access phase runs on through ``presetn``, completes with ``apb_pslverr`` once the reset ends.
-An access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high, or later, is a normal access, and the first of these completes in the third cycle of its access phase, because the internal reset still holds at the next edge.
+An access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high, or later, is a normal access.
+One whose setup phase is sampled at that first edge completes one cycle later than usual, in the third cycle of its access phase for a ``pclk`` register and in the seventh for a ``tclk`` register, because the internal reset still holds at the next edge.
 A ``tclk`` register access takes effect in the ``tclk`` domain at one clock edge.
 If a ``tclk`` reset begins after that edge, while the acknowledgment is still crossing back, the access may complete normally, with the value read at that edge, because the ``pclk`` half sees the reset only through a synchronizer two ``pclk`` cycles later.
 A read that fails returns zero.

@@ -387,11 +387,8 @@ A ``presetn`` alone resets the APB slave, ``CONFIG`` and ``SCRATCH`` to their re
 Traffic keeps running with the sampled configuration.
 The ``tclk`` half of the crossing is reset too, so a request that was in flight is dropped.
 
-Each half of the crossing is reset by either reset, so an access through the crossing that spans a reset of either domain completes with ``apb_pslverr``, and ``apb_pready`` stays low until both halves are idle again.
-An access can still complete at the first ``pclk`` edge after ``presetn`` falls, and none completes from the second edge until the internal reset ends.
-An access whose setup phase is sampled while ``presetn`` is asserted, or whose access phase runs on through ``presetn``, completes with ``apb_pslverr`` once the reset ends.
-An access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high, or later, is a normal access.
-The first of these completes in the third cycle of its access phase, one cycle later than usual, because the internal reset still holds at the edge after the setup phase.
+Each half of the crossing is reset by either reset.
+The ETU interface (Register access) gives the rules of APB accesses around ``presetn`` and ``tclk_rst_n``.
 
 Modes
 -----

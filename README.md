@@ -21,7 +21,7 @@ Release 1.1 (commit 1fe3053, records fed285a, `runs/release-1.1.rst`), a clock-l
 
 Two reset faults at the ports lie in release 1.2's RTL (design review cases 45 and 46, run record `runs/reset-mends.rst`). Both come from the two-flop reset synchronizers, which assert the internal reset at the first edge that sees the pin low and release it at the second edge that sees it high.
 
-* An APB access whose setup phase is sampled at the first `pclk` edge that sees `presetn` high completes with `apb_pslverr` in release 1.2. On main the slave marks only an access phase under way at two edges of the internal reset or more, so that access is normal and completes in the third cycle of its access phase.
+* An APB access whose setup phase is sampled at the first `pclk` edge that sees `presetn` high completes with `apb_pslverr` in release 1.2. On main the slave marks only an access phase under way at two edges of the internal reset or more, so that access is normal and completes one cycle later than usual (the ETU interface, Register access).
 * In release 1.2, `fab_tx_ready`, `fab_rx_valid`, every `linkN_tx_valid` and `apb_pready` offer a transfer for one cycle after the internal reset has taken hold, which the logic behind them then loses. On main each is masked at the top by the second synchronizer stage, a flip-flop (low in test mode), so a transfer can complete at the first edge after the pin falls and none from the second edge until the internal reset ends.
 
 The bench run `test=reset_edges` tests both. It fails on release 1.2's RTL with 29 check failures and passes on main's, where the bench passes 12 of 12 runs. Run so-func at 9641ebe (`--only lock,design,bench,mutants,coverage`) passed: bench 16 of 16 items, 100% of lines and branches, mutants 29 of 30 and 19 of 20 in control logic, the two known survivors.

@@ -4,6 +4,10 @@
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set setup_margin 10
+# Longest span (HPWL of driver and sinks) of a clock leaf net, and the least gap between a trunk's dummy load
+# and its driver, in um (flow/cts.tcl)
+set leaf_span_max_um 30.0
+set dummy_load_gap_um 2.0
 set eco_setup_margin 5
 
 # Hold margins on top of the SDC's 8 ps hold uncertainty.

@@ -58,7 +58,10 @@ foreach inst [macro_insts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 report_cts
 
-# Hang each macro on the nearest leaf buffer of its own tree
+# Hang each macro on the nearest leaf buffer of its own tree that carries no macro yet
+# A leaf takes one macro at most: in run rel-a7dab10 two macros took the same BUFx8 leaf with seven flip-flops,
+# and its slew, estimated with the leaf's wire on M2 and M3 at SS, read 101.9 ps.
+set macro_leaves {}
 foreach {iterm root} $macro_clocks {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -66,6 +69,9 @@ foreach {iterm root} $macro_clocks {
   set best {}
   set best_distance {}
   foreach net [leaf_clock_nets $root] {
+    if {$net in $macro_leaves} {
+      continue
+    }
     set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
@@ -75,6 +81,7 @@ foreach {iterm root} $macro_clocks {
     }
   }
   $iterm connect $best
+  lappend macro_leaves $best
   puts "clock: [[$iterm getInst] getName] on [$best getName], [format %.1f [um $best_distance]] um from its buffer"
 }
 

@@ -4,11 +4,11 @@ Integration guide
 ``etu`` is a flat, routed ASAP7 hard block of 191.376 x 306.202 um that you place four times on the chip, once per quadrant.
 This guide tells you what to connect, how to clock and reset the block, and what the top must hold so that the block keeps its own timing and IR-drop margins.
 Every figure names the run that measured it, and the runs are described in ``runs/``.
-The views of release 1.2 come from run signoff-e105a36 (``runs/release-1.2.rst``), ``make signoff`` from an empty build folder at the release commit, and were read as a top reads them in run handoff-e105a36 (``runs/handoff.rst``).
-Its pins and outline are those of release 1.1 and 1.0, and so are its synthesis and placement; its clock tree, hold buffers and every wire are new, since release 1.2 is a new place and route with fewer hold buffers.
-The clock insertion delays and input hold requirements below were read from release 1.2's views by ``scripts/integration_figures.py``; its ``tclk`` insertion is about 13 ps shorter than release 1.1's at SS (mean arrival 320.7 against 336.0 ps), so a top integrated against release 1.1 must read them again.
-The timing models of release 1.0 read more slack than the routed netlist, up to 96 ps at the ``tclk`` inputs at SS (``runs/handoff.rst``); those of release 1.1 and 1.2 read the netlist's worst slack in every port group.
-The block's own hold slack is +11.5, +6.7 and +2.0 ps at SS, TT and FF (run signoff-e105a36; release 1.1: +25.6, +14.7, +6.9), all of it at scan inputs inside the block: a top that times the block flat and reads its internal hold a few picoseconds worse than the block alone must repair those paths or allow for it.
+The views of release 1.2.1 come from the block of run rel-ac7ee24 and the ``make signoff`` runs on it (``runs/release-1.2.1.rst``), and were read as a top reads them in run handoff-ac7ee24.
+Its pins and outline are those of release 1.2, 1.1 and 1.0; its RTL carries the reset mends, so its synthesis, placement, clock tree, hold buffers and every wire are new.
+The clock insertion delays and input hold requirements below were read from release 1.2.1's views by ``scripts/integration_figures.py``; its ``tclk`` insertion is within 1 ps of release 1.2's at SS (mean arrival 321.4 against 320.7 ps), and its ``pclk`` insertion is 21.3 ps longer (95.0 against 73.7 ps), since each ``pclk`` leaf buffer now sits among its flip-flops at the end of a longer trunk, so a top integrated against release 1.2 must read them again.
+The timing models of release 1.0 read more slack than the routed netlist, up to 96 ps at the ``tclk`` inputs at SS (``runs/handoff.rst``); those of release 1.1, 1.2 and 1.2.1 read the netlist's worst slack in every port group.
+The block's own hold slack is +9.0, +6.0 and +1.9 ps at SS, TT and FF (run release-ac7ee24; release 1.2: +11.5, +6.7, +2.0), at SS and TT at a scan input inside the block, and at FF at ``link0_rx_data[11]``, an input held against its minimum input delay of 0 ps: a top that times the block flat and reads its internal hold a few picoseconds worse than the block alone must repair those paths or allow for it.
 
 Views
 =====
@@ -87,7 +87,7 @@ Inside the block they feed M8 straps, M6 and M5 strap pairs every 5.4 um, and M1
 Connect every M9 strap of the block to the chip's grid from above, since the block's grid was analysed with a source on each of them.
 
 The specification allows 2% of static IR drop per rail, and the drops of the levels add.
-With every M9 strap held at the supply, the block's own worst drop is 1.42% on ``VDD`` and 1.17% on ``VSS`` (run signoff-e105a36), at ``tclk`` buffers of the clock tree.
+With every M9 strap held at the supply, the block's own worst drop is 1.15% on ``VDD``, at a hold buffer, and 1.44% on ``VSS``, at a ``tclk`` buffer of the clock tree (run release-ac7ee24).
 So your grid must deliver the supply to the block's M9 straps within the rest of the budget, 0.58% on ``VDD`` and 0.83% on ``VSS`` if the chip allows 2% in all.
 
 Clocks
@@ -98,7 +98,7 @@ In mode ``shift`` both run at 100 MHz.
 The block's port budgets count from the mean arrival of its own clock at its registers, so you must balance your clock at each port to that arrival.
 Each model's insertion delay is the early and late arrival of its clock at the register that the port budgets count from, less the delay of the SDC's buffer on the clock port.
 A top timed with ideal clocks takes the early one off at the outputs' min paths and at the input setup checks, and the late one at the outputs' max paths and at the input hold checks.
-The table gives these insertion delays, the same register's arrival with the SDC's buffer, and the routed netlist's mean arrival at the registers, also with the buffer (views of run signoff-e105a36, mean arrival from run handoff-e105a36):
+The table gives these insertion delays, the same register's arrival with the SDC's buffer, and the routed netlist's mean arrival at the registers, also with the buffer (views of release 1.2.1, mean arrival from run handoff-ac7ee24):
 
 .. list-table:: Insertion delay in ps
    :header-rows: 1
@@ -110,34 +110,34 @@ The table gives these insertion delays, the same register's arrival with the SDC
      - Netlist, mean arrival
    * - ``tclk``
      - SS
-     - 269.1 to 309.1
-     - 302.5 to 346.0
-     - 320.7
+     - 266.3 to 305.7
+     - 301.0 to 344.1
+     - 321.4
    * - ``tclk``
      - TT
-     - 203.0 to 233.3
-     - 225.2 to 257.9
-     - 237.7
+     - 200.5 to 229.8
+     - 223.6 to 255.3
+     - 238.4
    * - ``tclk``
      - FF
-     - 165.8 to 189.9
-     - 181.6 to 207.4
-     - 190.4
+     - 162.8 to 186.2
+     - 179.2 to 204.3
+     - 191.0
    * - ``pclk``
      - SS
-     - 59.1 to 70.8
-     - 67.1 to 79.6
-     - 73.7
+     - 71.2 to 84.1
+     - 84.8 to 99.0
+     - 95.0
    * - ``pclk``
      - TT
-     - 44.0 to 52.4
-     - 49.7 to 58.7
-     - 54.5
+     - 52.3 to 61.2
+     - 61.6 to 71.5
+     - 70.1
    * - ``pclk``
      - FF
-     - 35.4 to 41.8
-     - 39.6 to 46.4
-     - 43.3
+     - 41.8 to 48.5
+     - 48.6 to 56.0
+     - 56.2
 
 Ports and timing
 ================
@@ -177,7 +177,7 @@ In mode ``shift`` the scan ports have a 10 ns period and budgets of 5,000 ps.
 A top that launches into the block from flops with less clock insertion than the block's must add the difference as hold on those paths.
 The largest input hold requirements at the clock pin are:
 
-.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of run signoff-e105a36
+.. list-table:: Largest input hold requirement at the clock pin in ps, from the models of release 1.2.1
    :header-rows: 1
 
    * - Ports
@@ -187,36 +187,36 @@ The largest input hold requirements at the clock pin are:
      - FF
    * - ``link0_`` to ``link3_``
      - ``tclk``
-     - 277.3 (``link2_rx_ctrl``)
-     - 211.5 (``link2_rx_ctrl``)
-     - 175.6 (``link2_rx_ctrl``)
+     - 276.9 (``link1_rx_valid``)
+     - 211.3 (``link1_rx_valid``)
+     - 177.1 (``link0_rx_data[11]``)
    * - ``fab_``
      - ``tclk``
-     - 286.2 (``fab_tx_end``)
-     - 217.1 (``fab_tx_end``)
-     - 179.7 (``fab_tx_end``)
+     - 288.8 (``fab_tx_data[100]``)
+     - 218.9 (``fab_tx_data[100]``)
+     - 181.2 (``fab_tx_target[3]``)
    * - ``scan_in`` of chains 0 to 14
      - ``tclk``
-     - 262.5 (``scan_in[9]``)
-     - 193.0 (``scan_in[9]``)
-     - 160.9 (``scan_in[0]``)
+     - 294.0 (``scan_in[4]``)
+     - 220.0 (``scan_in[4]``)
+     - 179.1 (``scan_in[4]``)
    * - ``apb_``
      - ``pclk``
-     - 35.5 (``apb_pwdata[4]``)
-     - 30.6 (``apb_pwdata[4]``)
-     - 27.3 (``apb_pwdata[4]``)
+     - 58.9 (``apb_penable``)
+     - 46.5 (``apb_penable``)
+     - 40.9 (``apb_penable``)
    * - ``scan_in[15]``
      - ``pclk``
-     - -2.7 (``scan_in[15]``)
-     - -9.7 (``scan_in[15]``)
-     - -14.3 (``scan_in[15]``)
+     - -65.5 (``scan_in[15]``)
+     - -42.3 (``scan_in[15]``)
+     - -30.8 (``scan_in[15]``)
 
 The hold arcs of ``scan_in[15]`` are negative, so any path into it from a ``pclk`` register meets them.
 These come from the models' hold arcs, which hold the block's derates.
-Like the port budgets, every input setup and hold arc also holds the reference register's spread between its early and late clock arrival, 43.5 ps for ``tclk`` and 12.5 ps for ``pclk`` at SS.
+Like the port budgets, every input setup and hold arc also holds the reference register's spread between its early and late clock arrival, 43.1 ps for ``tclk`` and 14.2 ps for ``pclk`` at SS.
 With a clock tree built in your top, that spread would be margin that the routed netlist does not need.
 
-Timed in a top with ideal clocks, with the SDC's drivers and loads, every model reads the routed netlist's worst port slack in each port group, corner and mode, the same to 0.1 ps (run handoff-e105a36, and handoff-1fe3053 for release 1.1).
+Timed in a top with ideal clocks, with the SDC's drivers and loads, every model reads the routed netlist's worst port slack in each port group, corner and mode, the same to 0.1 ps (run handoff-ac7ee24, handoff-e105a36 for release 1.2 and handoff-1fe3053 for release 1.1).
 The models were not timed with other drivers or loads, or in a top with a built clock tree, so sign off the top against the netlist and SPEF where the margin is small.
 Each output has a second clock-to-output group for its earliest path, which carries ``sdf_cond : "earliest"`` so that OpenSTA keeps both groups.
 A timer that keeps only the later of the two times the output hold checks on the longest path, and so reads more hold slack at the outputs than the block has.
@@ -261,7 +261,7 @@ Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1, and mode ``func`` holds
 ``test_mode`` takes both reset pins past their synchronizers, so in capture the reset pins reach the flops' resets directly.
 The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``:
 
-.. list-table:: Scan chains, from ``make scan-sim`` in run signoff-e105a36
+.. list-table:: Scan chains, from ``make scan-sim`` in run release-ac7ee24
    :header-rows: 1
 
    * - Chains
@@ -275,7 +275,7 @@ The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``:
      - 812
    * - 15
      - ``pclk``
-     - 102
+     - 103
 
-The scan flops have only an inverted output, but every chain of this block passes its bits through uninverted, as ``make scan-sim`` records for each chain.
+The scan flops have only an inverted output. Chains 0 to 14 pass their bits through uninverted, and chain 15 inverts them, as ``make scan-sim`` records for each chain.
 No view times the change of ``scan_en`` between shift and capture, since both modes hold it constant, so time that path at the top.

@@ -455,6 +455,8 @@ The flow removes those tracks from the routing grid and puts an obstruction over
 M7 carries only via landings between M6 and M8, on free tracks.
 Every cell with five or more signal pins, counted from the LEF, scan flops included, gets one site of padding on each side.
 Clock nets above the leaf level route on M5 and M6.
+Leaf nets route on the signal layers, mostly M2 and M3, so the flow keeps them short: after the tree is built, each macro hangs on the nearest leaf that carries no macro yet, and a leaf whose buffer and sinks span more than 30 um (HPWL) is regrouped, its buffer moved to the middle of its sinks and far sinks given a buffer of their own, until none does.
+A dummy load of a trunk is moved 2 um from its driver, so that three trunk pins don't crowd one spot.
 Such a trunk is any net from a clock port or a tree cell that reaches only tree cells, the dummy loads of the tree included.
 Its only wire below M5 is the via stack at each of its pins (M4 at a clock port, M1 at a cell).
 The stack's reach beyond the pin is set by the clock cells' pins and the kit's rules, as the table shows, and comes to 0.32 um.
@@ -585,6 +587,7 @@ The same hierarchical synthesis at depth 64 gives the window barrier 29,499 cell
 The CRC trees and the frame registers with their input logic take more than half of the synthesized cells, and hold buffers are the largest share of what the flow adds.
 The flow's share is that of run eco-1e6c93d, so the planned 87,000 cells hold for the same RTL and flow.
 Release 1.2's hold repair may use the kit's hold buffers and keeps smaller margins, derived from release 1.1's stage reports (``runs/power-recovery.rst``), so its routed block (run signoff-e105a36) has 81,425 placed cells: 2,157 hold buffers, of which 1,469 lie on paths into macro inputs, 160 on paths that reach only scan inputs and 528 on other flop inputs, 1,170 port buffers, 4,816 buffers of timing-driven placement, 100 tie cells, the same clock tree of 2,834 cells, 17 synthesis buffers and 97 cells of slew, capacitance and setup repair, beside 70,234 logic cells and flops of the synthesized netlist (70,235 there without its fanout buffers).
+Release 1.2.1's block (run rel-ac7ee24, ``scripts/count_cells.tcl`` on its final database), from the mended RTL, has 81,243 placed cells: 2,043 hold buffers (1,444 into macro inputs, 68 reaching only scan inputs, 531 on other flop inputs), 1,170 port buffers, 4,432 buffers of timing-driven placement, 100 tie cells, a clock tree of 2,831 cells (1,621 buffers and 1,210 dummy loads), 17 synthesis buffers and 105 cells of slew and timing repair, beside 70,545 logic cells and flops.
 The planned 87,000 cells therefore stay an upper figure for the same RTL.
 You can count a routed block yourself with ``ETU_COUNT_DB=build/flow/6_final.odb ETU_COUNT_REFERENCE=build/flow/1_synth.odb openroad -no_init -exit scripts/count_cells.tcl``, and the script sorts the cells by unit when ``ETU_COUNT_DB`` names a netlist that keeps the hierarchy.
 

@@ -88,8 +88,8 @@ Lines from the reports (signoff command and own checks of release-9641ebe, trial
 So rel-3caa29d's block is not signed off, and release 1.2 stays the release.
 
 * Crossings: the APB slave of 3caa29d read the first stage of the ``presetn`` synchronizer. 21e1bfc removes that. On a netlist linked from its synthesis the item ``reset/tclk_rst_n`` passes with 4 crossings (run cross-21e1bfc). Only ``unlisted/shift`` fails there, because that netlist has no scan chains, so mode ``shift`` is searched. The structure check fails there for the scan ports for the same reason.
-* Clock slew: ``clknet_3_0_0_pclk``, a ``pclk`` net of the first level below the root's children, has a BUFx12 driving 10 flip-flops spread over 49 x 6 um with 87.9 um of wire, routed on M2 and M3, which gives 76.9 ps at TT against 60. The tree builder estimated it on M5. Release 1.2's tree, from a slightly different placement, read 48.0 ps at worst. No fix is in the flow yet.
-* Clock layers: trunk ``clknet_7_126__leaf_tclk`` joins the output of ``clkbuf_7_126__f_tclk`` (BUFx12) and the input of its dummy load ``clkload88`` (INVx6), which the placer put in the row directly above the buffer. The buffer's input is another trunk's pin, so three trunk pins lie within 0.5 um. The trunk rounds narrowed its windows eight times and left it with an M4 jog ending 0.33 um from the load's pin, and a spacing marker against the fence on M4. Release 1.2 had no such pair. No fix is in the flow yet.
+* Clock slew: ``clknet_3_0_0_pclk``, a ``pclk`` net of the first level below the root's children, has a BUFx12 driving 10 flip-flops spread over 49 x 6 um with 87.9 um of wire, routed on M2 and M3, which gives 76.9 ps at TT against 60. The tree builder estimated it on M5. Release 1.2's tree, from a slightly different placement, read 48.0 ps at worst. The tree stage regroups such leaves since a7dab10 (``runs/release-1.2.1.rst``).
+* Clock layers: trunk ``clknet_7_126__leaf_tclk`` joins the output of ``clkbuf_7_126__f_tclk`` (BUFx12) and the input of its dummy load ``clkload88`` (INVx6), which the placer put in the row directly above the buffer. The buffer's input is another trunk's pin, so three trunk pins lie within 0.5 um. The trunk rounds narrowed its windows eight times and left it with an M4 jog ending 0.33 um from the load's pin, and a spacing marker against the fence on M4. Release 1.2 had no such pair. The tree stage moves such loads off their drivers since a7dab10 (``runs/release-1.2.1.rst``).
 
 Other figures of release-9641ebe
 ================================
@@ -145,6 +145,6 @@ The pictures ``runs/etu-route-rel-3caa29d.png`` and ``runs/etu-trunks-rel-3caa29
 Not done
 ========
 
-* The block of 21e1bfc is not laid out, so no block carries both mends and signs off. The next layout must also mend the ``pclk`` leaf slew and the trunk beside its dummy load.
+* This block is not signed off. The mended RTL of 21e1bfc was laid out again, with the clock-tree steps that mend the ``pclk`` leaf slew and the trunk beside its dummy load, as release 1.2.1 (``runs/release-1.2.1.rst``).
 * CI rehearsal ci-438cc6f (a fresh clone of 438cc6f, which holds 21e1bfc, with an empty HOME) passed in 22:50.
 * DRC with ``--seed 1`` to ``--seed 4`` did not run.

@@ -423,6 +423,7 @@ Area is standard-cell area without taps, in um2.
      - +11.5 (+2.0 at FF)
      - none (0 routing violations)
      - pass on 124 of 620 windows
+     - not read
    * - release-e105a36
      - ``signoff run --release`` at 1f4edc9 (flow files of e105a36) on signoff-e105a36's block
      - 32
@@ -433,6 +434,7 @@ Area is standard-cell area without taps, in um2.
      - as signoff-e105a36
      - none
      - pass on 124 of 620 windows
+     - not read
    * - handoff-e105a36
      - ``make handoff-trial NUM_CORES=4`` on signoff-e105a36's views
      - 32
@@ -443,6 +445,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - drc-e105a36-seed1 to -seed4
      - ``signoff run --only drc --seed N`` (N = 1 to 4) on signoff-e105a36's block, lowest priority beside release-e105a36
      - 32
@@ -453,6 +456,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not judged
+     - not read
    * - gating-3ea9858, gating-757b7d8
      - ``make gating-table`` at 3ea9858 and 757b7d8 on release 1.2's RTL, power table and clock nets (signoff-e105a36)
      - 32
@@ -463,6 +467,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - so-func
      - ``signoff run --only lock,design,bench,mutants,coverage`` on the gated RTL of b07308e
      - 32
@@ -473,6 +478,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - cg1 to cg9
      - scratch copies of the flow: Yosys ``clockgate`` on release 1.2's RTL (cg1 to cg8, 80 gates) or the gated RTL's placement (cg9), each taken through the clock tree
      - 32
@@ -483,6 +489,7 @@ Area is standard-cell area without taps, in um2.
      - cg9: -1.2 after the tree, 2,323 hold buffers
      - not run
      - not run
+     - not read
    * - cg-304d898
      - 304d898, ``make signoff NUM_CORES=14``, stopped after the tree
      - 32
@@ -493,6 +500,7 @@ Area is standard-cell area without taps, in um2.
      - -1.8 after the tree
      - not run
      - not run
+     - not read
    * - cg-a3ce5e6
      - a3ce5e6, ``make signoff NUM_CORES=14`` from an empty build folder
      - 32
@@ -503,6 +511,7 @@ Area is standard-cell area without taps, in um2.
      - -1.2 after the tree
      - 0 at global route
      - not run
+     - not read
    * - cg-89bbdc4
      - 89bbdc4, ``make signoff NUM_CORES=14`` resumed at the tree in cg-a3ce5e6's build folder, stopped in the trunk stage's second repair round
      - 32
@@ -513,6 +522,7 @@ Area is standard-cell area without taps, in um2.
      - 0.0 at global route
      - 0 at global route
      - not run
+     - not read
    * - ci-2190435
      - ``bash .ci/run`` at 2190435 in a fresh clone with an empty HOME, lowest priority beside cg-a3ce5e6
      - 32
@@ -523,6 +533,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - so-func at 9641ebe
      - 9641ebe, ``signoff run --only lock,design,bench,mutants,coverage`` (at 754b49b it failed ``design/bench/runs``, 13 runs against at most 12)
      - 32
@@ -533,6 +544,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - rel-3caa29d
      - 3caa29d, ``make gds NUM_CORES=15`` in a fresh clone with an empty build folder (3:45:38)
      - 32
@@ -543,6 +555,7 @@ Area is standard-cell area without taps, in um2.
      - +10.1
      - 0
      - 0 router violations
+     - not read
    * - release-9641ebe
      - 9641ebe, ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`` on rel-3caa29d's block, nothing rebuilt (26:17)
      - 32
@@ -553,6 +566,7 @@ Area is standard-cell area without taps, in um2.
      - +10.1, +6.6, +2.0 at SS, TT, FF
      - 0
      - 0 markers on 124 windows
+     - not read
    * - handoff-9641ebe
      - ``make handoff-trial NUM_CORES=4`` on release-9641ebe's views (6:03)
      - 32
@@ -563,6 +577,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - ci-9641ebe
      - ``bash .ci/run`` at 9641ebe in a fresh clone with an empty HOME, lowest priority beside rel-3caa29d
      - 32
@@ -573,6 +588,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - ci-438cc6f
      - ``bash .ci/run`` at 438cc6f in a fresh clone with an empty HOME, on an otherwise idle machine
      - 32
@@ -583,6 +599,7 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
    * - cross-21e1bfc
      - 21e1bfc, ``signoff run --only crossings,structure`` on a database linked from ``make synth`` (no layout, no scan)
      - 32
@@ -593,6 +610,73 @@ Area is standard-cell area without taps, in um2.
      - not timed
      - not run
      - not run
+     - not read
+   * - rel-a7dab10
+     - a7dab10, ``make gds NUM_CORES=15`` from the tree in a clone whose placement was built at a8d4f4f (same inputs), stopped in the trunk stage
+     - 32
+     - tree: two macros on one BUFx8 leaf, clock-pin slew 101.9 ps at SS with the leaf's wire on M2 and M3 (``runs/release-1.2.1.rst``)
+     - not counted
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - rel-ac7ee24
+     - ac7ee24, ``make gds NUM_CORES=15`` from the tree in the same clone (3:04:38; placement 22:13 before)
+     - 32
+     - GDS; trunks clean after two trunk rounds, first routed ECO in two attempts (DRT-1231 once) (``runs/release-1.2.1.rst``)
+     - 81,243 placed, 2,043 hold-fix
+     - +10.9
+     - not read
+     - +9.0
+     - 0
+     - 0 router violations
+     - not read
+   * - release-ac7ee24
+     - ac7ee24, ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`` on rel-ac7ee24's block, nothing rebuilt (28:55)
+     - 32
+     - SIGNOFF FAIL: 28 passed, failed record only (wire length 3.4% below release 1.2's row, 2 more excepted endpoints); own checks, scan-sim and xsim passed
+     - 81,243
+     - +10.9
+     - +139.4
+     - +9.0, +6.0, +1.9 at SS, TT, FF
+     - 0
+     - 0 markers on 124 windows
+     - not read
+   * - record-ac7ee24
+     - ac7ee24, ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--record`` on the same block, nothing rebuilt (24:59)
+     - 32
+     - SIGNOFF PASS: 28 passed; record not applicable, 18 figures written to ``runs/signoff.csv``
+     - 81,243
+     - +10.9
+     - +139.4
+     - +9.0, +6.0, +1.9 at SS, TT, FF
+     - 0
+     - 0 markers on 124 windows
+     - not read
+   * - release2-ac7ee24
+     - ac7ee24 with record-ac7ee24's rows, ``make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`` on the same block, nothing rebuilt
+     - 32
+     - SIGNOFF PASS: 29 passed, record 20 of 20; own checks, scan-sim and xsim passed (26:57)
+     - 81,243
+     - +10.9
+     - +139.4
+     - +9.0, +6.0, +1.9 at SS, TT, FF
+     - 0
+     - 0 markers on 124 windows
+     - not read
+   * - handoff-ac7ee24
+     - ``make handoff-trial NUM_CORES=4`` on a copy of the views of rel-ac7ee24's block, beside record-ac7ee24
+     - 32
+     - every view read, every model at the netlist's worst slack
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.
@@ -616,5 +700,6 @@ Records of the runs that decided something:
 * ``runs/power-recovery.rst``: release 1.1's block measured for power and hold, the targets of the next release, the hold repair trials, the flow's own trunk route and the candidate block.
 * ``runs/release-1.2.rst``: ``make signoff`` from an empty build folder at the commit of release 1.2, the release run and the hand-off trial on its block, before and after.
 * ``runs/reset-mends.rst``: the two reset faults at the ports, their fixes and bench run, and the layout and sign-off of the first fixed RTL.
+* ``runs/release-1.2.1.rst``: the clock-tree steps that mend that layout's misses, the layout of the mended RTL, its release and record runs and the hand-off trial.
 * ``runs/router-markers.rst``: the router's own markers against the kit's deck in its drawn windows, on release 1.1 and 1.2, and the DRC draws with ``--seed``.
 * ``runs/clock-gating.rst``: the gating measurement on release 1.2, the target of release 1.3, the review, RTL and bench of the gates, and the clock-tree trials.

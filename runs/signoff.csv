@@ -4,19 +4,19 @@ etu,bench_cycles,86115
 etu,bench_inbound_frames_per_cycle,0.8
 etu,bench_outbound_frames_per_cycle,0.8
 etu,bench_replay_cycles,8
-etu,cell_area_um2,11831
+etu,cell_area_um2,11808.3
 etu,core_area_um2,56464.7
 etu,die_area_um2,58599.7
-etu,excepted_endpoints,7348
+etu,excepted_endpoints,7350
 etu,exceptions,20
-etu,hold_slack_ns,0.002024
+etu,hold_slack_ns,0.001897
 etu,max_delays_ns,11
 etu,period_ns,1
-etu,power_mw,149.85
-etu,setup_slack_ns,0.014117
-etu,synth_cells,76241
-etu,timed_endpoints,54738
-etu,wire_length_um,777593
+etu,power_mw,149.168
+etu,setup_slack_ns,0.010919
+etu,synth_cells,76525
+etu,timed_endpoints,54742
+etu,wire_length_um,750942
 etu_eco,bench_ack_loop_cycles,4
 etu_eco,bench_cycles,86115
 etu_eco,bench_inbound_frames_per_cycle,0.8

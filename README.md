@@ -12,7 +12,7 @@ In a fresh clone beside the locked limits, with `build/` linked to an empty fold
 `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release` on that block failed only the record, against release 1.2's rows: 3.4% less wire and two more endpoints under the exceptions (run release-ac7ee24, 28:55).
 `make signoff NUM_CORES=15 SIGNOFF_ARGS=--record` then wrote this block's rows into `runs/signoff.csv` (run record-ac7ee24), and `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release` against them ended with `SIGNOFF PASS etu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, the own checks, scan-sim and xsim passing (release2-ac7ee24).
 `make handoff-trial` on that block's views read every view, and every model read the routed netlist's worst slack in each port group, corner and mode (run handoff-ac7ee24).
-Release 1.2.1 builds from commit «RELEASE_COMMIT», whose flow inputs are ac7ee24's and whose `runs/signoff.csv` holds the rows of run record-ac7ee24: link `build/` to an empty folder and run `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`.
+Release 1.2.1 builds from commit cc7c4fc, whose flow inputs are ac7ee24's and whose `runs/signoff.csv` holds the rows of run record-ac7ee24: link `build/` to an empty folder and run `make signoff NUM_CORES=15 SIGNOFF_ARGS=--release`.
 Release 1.2 (commit 1f4edc9, `runs/release-1.2.rst`) and release 1.1 (commit 1fe3053, records fed285a, `runs/release-1.1.rst`) are replaced, and each builds from its own commit in the same way.
 
 ![Clock trunks of release 1.2.1, made by eco/trunk_picture.py from its final database (run rel-ac7ee24): M5 blue, M6 red, every trunk shape on another metal as a black dot, all of them via stacks within reach of their pins; macros grey](runs/etu-trunks-1.2.1.png)

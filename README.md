@@ -28,7 +28,7 @@ Two reset faults at the ports lie in release 1.2's RTL (design review cases 45 a
 
 The bench run `test=reset_edges` tests both. It fails on release 1.2's RTL with 29 check failures and passes on the mended RTL, where the bench passes 12 of 12 runs.
 
-The first layout of the mends (run rel-3caa29d, signed off as run release-9641ebe) failed the signoff command's crossings, for a first fix that read the `presetn` synchronizer's first stage (mended in 21e1bfc), and its clock slew, with a `pclk` leaf of 10 flip-flops spread 55 um from its buffer at 76.9 ps against 60, and the own clock-layer check, with 0.3 um of M4 at a trunk whose dummy load lay in the row above its buffer.
+The first layout of the mends (run rel-3caa29d, put through `make signoff` as run release-9641ebe) failed the signoff command's crossings, for a first fix that read the `presetn` synchronizer's first stage (mended in 21e1bfc), and its clock slew, with a `pclk` leaf of 10 flip-flops spread 55 um from its buffer at 76.9 ps against 60, and the own clock-layer check, with 0.3 um of M4 at a trunk whose dummy load lay in the row above its buffer.
 The clock-tree stage (`flow/cts.tcl`) now hangs each macro on the nearest leaf that carries no macro yet, regroups every leaf whose buffer and sinks span more than 30 um (the buffer moves to its sinks, and far sinks get a buffer of their own), and moves each trunk's dummy load 2 um off its driver (`doc/spec.rst`, Power and manufacturability rules).
 On release 1.2.1's block the worst clock-pin slew is 44.6 ps and the port skew 20.7 ps (46.4 ps on rel-3caa29d), with no trunk wire off M5 and M6 past a pin's reach.
 `scripts/clock_estimate.tcl` reports leaf spans, clock-pin slew with the leaves' wire on M2 and M3, and the port-path registers' clock arrival from the tree stage on.

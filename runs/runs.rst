@@ -677,6 +677,17 @@ Area is standard-cell area without taps, in um2.
      - not run
      - not run
      - not read
+   * - ci-416d782
+     - ``bash .ci/run`` at 416d782 in a fresh clone with an empty HOME, on an otherwise idle machine
+     - 32
+     - passed in 22:44
+     - not counted
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not read
 
 Run groute-d32 read about 220 ps worse at the global route than at placement, because its wire parasitics replace the placer's estimate.
 Run groute-7a81503 placed the same design with eight threads and came within 27.1 ps, with the same worst path, so the margin on that path depends on placement, and the path needs a register.

@@ -137,7 +137,7 @@ Open:
 
 * Global placement alone takes over 16 minutes of CI, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block (`runs/ci-time.rst`).
 * `make signoff` from an empty build folder in one piece was not run for release 1.2.1: its flow ran as placement (22:13) and the flow from the tree (3:04:38, run rel-ac7ee24), then `make signoff` on the block (28:55), 3:55:46 in all at fifteen threads; the first routed ECO's held route stopped once with DRT-1231 on a new pin (4:16) and routed at the second attempt. Release 1.2's took 4:57:35 (run signoff-e105a36).
-* CI takes 22:50 on an idle machine (rehearsal ci-438cc6f, a fresh clone of 438cc6f with an empty HOME, passed) against the aim of 20; ci-9641ebe passed in 27:34 beside the flow.
+* CI takes 22:44 on an idle machine (rehearsal ci-416d782, a fresh clone of 416d782 with an empty HOME, passed) against the aim of 20; ci-9641ebe passed in 27:34 beside the flow.
 * DRC runs on 124 of the die's 620 windows of 10 um in every run, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um); the draws with `--seed 1` to `--seed 4` were stopped before they reported on release 1.2's block and did not run on release 1.2.1's, so the other windows are not judged yet, and 42,024 markers in 15 rules that stock blocks break too are left unjudged by the signoff command.
 * The router's own check reports markers that signoff's routing check does not count, on release 1.2.1's block 993 of one net alone, 47 of one trunk alone and 80 between two other nets, none between a trunk and another net (the last ECO's check in run rel-ac7ee24). They were held against the deck's drawn windows on release 1.1 and 1.2 (`runs/router-markers.rst`), where none had a marker of a rule that stock blocks don't break near it, but not on release 1.2.1, and those outside the drawn windows are not judged by the deck.
 * The held routes grow the trunk shapes by the keep-out on M4 to M7 only, so the last ECO's check still found 8 markers between a trunk and another net on release 1.2.1's block, all on M2 (end-of-line keep-out and corner spacing), and one keep-out route of 24:58 was needed.

@@ -242,9 +242,9 @@ Bench runs are named by their plusargs (``test=workload``), and the protocol mod
      - An APB access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high completes with ``apb_pslverr``, because the slave marked every access phase under way during the internal reset, which holds one edge longer than the pin, as one that ran through the reset.
      - high
      - The slave marks only an access phase under way at two edges of the internal reset or more, since one under way at only its last edge follows a setup phase sampled at the first edge that sees the pin high. That first access is normal, and completes one cycle later than usual. The synchronizer's first stage feeds only its second, as the crossing rule asks (a first fix that read it failed the signoff command's crossing check in run release-9641ebe).
-     - ``test=reset_first_access``
+     - ``test=reset_edges``
    * - 46
      - ``fab_tx_ready``, ``fab_rx_valid``, every ``linkN_tx_valid`` and ``apb_pready`` are registered and see the internal reset one edge after it is asserted, so for one cycle they offer a transfer that the logic behind them, already in reset, then loses.
      - high
      - Each is masked at the top by the second synchronizer stage, a flip-flop, which is low in test mode. A transfer can complete at the first edge after the pin falls, and none from the second edge until the internal reset ends.
-     - ``test=reset_handshakes``
+     - ``test=reset_edges``

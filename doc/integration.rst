@@ -88,7 +88,7 @@ Connect every M9 strap of the block to the chip's grid from above, since the blo
 
 The specification allows 2% of static IR drop per rail, and the drops of the levels add.
 With every M9 strap held at the supply, the block's own worst drop is 1.15% on ``VDD``, at a hold buffer, and 1.44% on ``VSS``, at a ``tclk`` buffer of the clock tree (run release-ac7ee24).
-So your grid must deliver the supply to the block's M9 straps within the rest of the budget, 0.58% on ``VDD`` and 0.83% on ``VSS`` if the chip allows 2% in all.
+So your grid must deliver the supply to the block's M9 straps within the rest of the budget, 0.85% on ``VDD`` and 0.56% on ``VSS`` if the chip allows 2% in all.
 
 Clocks
 ======

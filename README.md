@@ -126,7 +126,7 @@ Closed:
 * The full-size RTL at depth 32, frozen, with every bench run passing, the four locked goals met, full line and branch coverage, and both mutant bars met.
 * Constraints for modes `func` and `shift`, read again after the clock tree so that port budgets count from the mean clock arrival.
 * The flow of release 1.2.1 (`make gds` at ac7ee24): synthesis, floorplan, power grid, scan, placement, clock tree on M5 and M6 with the macros hung on the register tree, one a leaf, every leaf regrouped to span at most 30 um and every trunk's dummy load moved off its driver, and hold repair with the kit's hold buffers, a clock route of the trunks alone on M5 and M6 ahead of the signal route, global route with repair, `5_2_trunks` (pin access, the trunks alone within their pins' windows, trunk rounds), `5_2_route` (every other net, the trunk shapes held grown by the keep-out on M4 to M7), the two routed ECOs with the trunks held (pin access for the ECO's new cells first, `flow/pin_access.tcl`), the router's check with the keep-out route at the end of the last ECO, fill and streaming. A held route that stops on a pin without access point (DRT-1231) is run again with that pin's net unrouted (`eco/neighbour_route.sh`).
-* The hand-off views of the block (`make handoff`, described in `doc/integration.rst`): GDS, abstract, netlist, SPEF, SDC of each mode, a timing model for each corner in mode `func` and for SS and FF in mode `shift`, each model written in a session of its own, and a trial of them as the top reads them (`make handoff-trial`, run handoff-ac7ee24 for release 1.2.1, handoff-e105a36 for release 1.2, handoff-1fe3053 in `runs/handoff.rst` for release 1.1); the trial fails a model more than 2 ps above the netlist. `doc/integration.rst` is the guide for the top: pins by edge and layer, the supply straps and the block's share of the IR-drop budget, the clocks' insertion delays and the input hold requirements at each corner (read from release 1.2's views by `scripts/integration_figures.py`), resets, link start-up and the scan chains.
+* The hand-off views of the block (`make handoff`, described in `doc/integration.rst`): GDS, abstract, netlist, SPEF, SDC of each mode, a timing model for each corner in mode `func` and for SS and FF in mode `shift`, each model written in a session of its own, and a trial of them as the top reads them (`make handoff-trial`, run handoff-ac7ee24 for release 1.2.1, handoff-e105a36 for release 1.2, handoff-1fe3053 in `runs/handoff.rst` for release 1.1); the trial fails a model more than 2 ps above the netlist. `doc/integration.rst` is the guide for the top: pins by edge and layer, the supply straps and the block's share of the IR-drop budget, the clocks' insertion delays and the input hold requirements at each corner (read from release 1.2.1's views by `scripts/integration_figures.py`), resets, link start-up and the scan chains.
 * Timing, slew and every other `signoff` check in both modes at SS, TT and FF, with the lock and the record: `SIGNOFF PASS etu` with the release bars in run release2-ac7ee24 on release 1.2.1's block, against the rows that run record-ac7ee24 wrote from it.
 * The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target, all passing on the block of release 1.2.1, the clock-layer rule included (run release-ac7ee24).
 * The planned size, corrected to 87,000 placed cells and derived by unit (`doc/spec.rst`, Cell count); release 1.2.1's block has 81,243.

@@ -13,12 +13,16 @@ prints, for each group, rule and layer, how many markers lie in a window that th
 (a window's extent is taken from the via shapes in its window*.gds, read with the klayout module) and
 which rules of the deck marked within 30 nm of those markers (from the run's violations.txt). A marker
 that lies in a drawn window with no deck marker near it is one that the kit's deck does not flag.
+Several DRC_DIRs, such as the drc folders of runs with --seed 1 to 4 beside a run without, count as one
+draw: a marker lies in a drawn window if it lies in a window of any of them, and the deck markers of all of
+them count. It then also prints how many distinct windows were drawn in all, a window being known by its
+via extent's centre on the 10 um grid.
 
-Usage: router_markers.py REPORT TRUNKS [DRC_DIR]
+Usage: router_markers.py REPORT TRUNKS [DRC_DIR ...]
   REPORT   the check's report
   TRUNKS   a file with the trunk nets' names, one a line (eco/clear.py's check step lists none, so give
            the clock-layer check's own list, or any list of the clock tree's nets above the leaf level)
-  DRC_DIR  optional: a sign-off run's drc folder (needs the klayout module: run with $PYTHON_EXE)
+  DRC_DIR  optional: a sign-off run's drc folder, or several (needs the klayout module: run with $PYTHON_EXE)
 Exit 1 on a missing file, a line that the parser does not know, or a DRC_DIR without windows.
 """
 import collections
@@ -101,10 +105,28 @@ def read_deck_markers(path):
     return markers
 
 
-def deck_view(markers, drc_dir):
+def deck_view(markers, drc_dirs):
     """For each router marker, None if it lies in no drawn window, else the set of deck rules near it."""
-    windows, bare = read_windows(drc_dir)
-    deck = read_deck_markers(f"{drc_dir}/violations.txt")
+    windows = []
+    deck = []
+    distinct = set()
+    bare_all = 0
+    for drc_dir in drc_dirs:
+        drawn, bare = read_windows(drc_dir)
+        found = read_deck_markers(f"{drc_dir}/violations.txt")
+        windows += drawn
+        deck += found
+        bare_all += len(bare)
+        for w0, v0, w1, v1 in drawn:
+            distinct.add((int((w0 + w1) / 2 // 10), int((v0 + v1) / 2 // 10)))
+        print(f"{len(drawn) + len(bare)} windows drawn in {drc_dir}; {len(bare)} of them hold no via (a macro "
+              f"alone), and markers there count as outside the windows")
+        rules = collections.Counter(rule for rule, _box in found)
+        print(f"  {len(found)} deck markers in {len(rules)} rules: "
+              + ", ".join(f"{r} {n}" for r, n in rules.most_common()))
+    if len(drc_dirs) > 1:
+        print(f"{len(distinct)} distinct windows with vias drawn in the {len(drc_dirs)} folders, "
+              f"and {bare_all} draws of a window with no via")
     grid = collections.defaultdict(list)
     for rule, (x0, y0, x1, y1) in deck:
         for gx in range(int(x0), int(x1) + 1):
@@ -123,22 +145,18 @@ def deck_view(markers, drc_dir):
                     if d0 <= x1 + NEAR and d1 >= x0 - NEAR and e0 <= y1 + NEAR and e1 >= y0 - NEAR:
                         rules.add(rule)
         views.append(rules)
-    print(f"{len(windows) + len(bare)} windows drawn in {drc_dir}; {len(bare)} of them hold no via (a macro "
-          f"alone), and markers there count as outside the windows")
-    rules = collections.Counter(rule for rule, _box in deck)
-    print(f"{len(deck)} deck markers in {len(rules)} rules: " + ", ".join(f"{r} {n}" for r, n in rules.most_common()))
     return views
 
 
 def main(argv):
-    if len(argv) not in (3, 4):
+    if len(argv) < 3:
         print(__doc__)
         return 1
     try:
         markers = read_markers(argv[1])
         with open(argv[2]) as handle:
             trunks = {line.strip() for line in handle if line.strip()}
-        views = deck_view(markers, argv[3]) if len(argv) == 4 else None
+        views = deck_view(markers, argv[3:]) if len(argv) > 3 else None
     except OSError as error:
         print(f"error: {error}")
         return 1

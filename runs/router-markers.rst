@@ -78,8 +78,27 @@ So none of the 1,047 is a marker that the kit's deck flags where it was drawn, a
 Nets with the most markers: one net alone ``net8274`` 12, ``_056383_`` 10, ``clknet_leaf_517_tclk`` 8, ``_000000_`` 8, ``net7991`` 8; one trunk alone ``clknet_5_5_0_tclk`` 5, ``clknet_7_66__leaf_tclk`` 5, ``clknet_7_21__leaf_tclk`` 4; two nets ``_024576_``, ``_060981_``, ``net10746`` 2 each.
 The trunk-alone markers fall on the same trunk nets, with the same counts, as in release 1.1.
 
-DRC draws with ``--seed``
-=========================
+Release 1.2.1, with the draws of ``--seed 1`` to ``--seed 4``
+==============================================================
 
-``signoff run signoff/etu.toml --only drc --seed N -j 3 --out build/signoff/drc-seedN``, N = 1 to 4, on release 1.2's block ran at the lowest priority beside its release run, and were stopped after about 18 of their 124 windows each, before any reported, so that the session could end with the release recorded.
-So in each run so far the deck judged 124 of the 620 windows, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um, by the extent of their vias), and the other windows, with the router's markers that lie there, are not judged.
+``signoff run signoff/etu.toml --only drc --seed N -j 3 --out DIR``, N = 1 to 4, ran on release 1.2.1's block (the final GDS and database of run rel-ac7ee24, in its build folder), at the lowest priority beside the flow of run full-cc7c4fc, in 2,375 to 2,497 s each (runs drc-seed1 to drc-seed4 of that block).
+Each ended ``PASS drc 3 of 3 items passed`` and ``SIGNOFF PARTIAL``, on 124 windows of 10 um, with 39,829, 40,858, 39,260 and 41,333 markers in the 15 rules that stock blocks break too (run release-ac7ee24's draw without a seed: 42,024).
+The five draws together hold 308 distinct windows of the die's 620, a window known by the centre of its vias' extent on the 10 um grid; no draw held a window without a via, so the windows over a macro alone are not among them.
+So the deck has judged 308 of the 620 windows of release 1.2.1's block and found no marker beyond the stock rules in any; the other 312 are not judged.
+
+Router check ``5_4_eco_2_check`` of run rel-ac7ee24 (the last check of ``eco/clear.sh``, after the keep-out route, on the database that became ``6_final.odb``), against the drc folders of release-ac7ee24 and the four draws together, with the clock-layer check's 181 trunk nets:
+``$PYTHON_EXE scripts/router_markers.py REPORT TRUNKS DRC_DIR0 DRC_DIR1 DRC_DIR2 DRC_DIR3 DRC_DIR4``.
+
+1,120 markers: 993 of one other net alone, 47 of one trunk alone, 80 between two other nets, none between a trunk and another net.
+1,005 of them lie in drawn windows (748 in release-ac7ee24's and seed 1's alone): one net alone 884 of 993, one trunk alone 42 of 47, two nets 79 of 80.
+The deck marked within 30 nm of 94 of those, always in a rule that stock blocks break everywhere (V5.M6.AUX.2 at 77, M4.S.5 at 9, M1.S.2 at 4, V1.S.4 at 4, M5.S.5 at 1; a marker may have more than one), and 911 have no deck marker near them.
+By rule, the kinds of release 1.1 and 1.2 (end-of-line keep-out and end-of-line spacing on M2 to M5, metal spacing and min width of one net's own shapes, corner spacing and end-of-line keep-out between two nets), with corner spacing between two nets on M5 (2) and min width on M4 and M6 (3) besides.
+So none of the 1,120 is a marker that the kit's deck flags where it was drawn, and none was fixed; 115 lie outside the drawn windows.
+
+Nets with the most markers: one net alone ``_000696_`` 12, ``_058868_`` 10, ``_052781_`` 9; one trunk alone ``clknet_7_18__leaf_tclk`` 9, ``clknet_7_36__leaf_tclk`` 8, ``clknet_7_66__leaf_tclk`` 5; two nets ``net8190`` 3, four others 2 each.
+The one-trunk markers rose from 21 in release 1.2 to 47; why was not traced.
+
+Earlier draws
+=============
+
+On release 1.2's block the same four draws ran at the lowest priority beside its release run and were stopped after about 18 of their 124 windows each, before any reported; every run without a seed drew 124 windows, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um, by the extent of their vias).

@@ -712,5 +712,5 @@ Records of the runs that decided something:
 * ``runs/release-1.2.rst``: ``make signoff`` from an empty build folder at the commit of release 1.2, the release run and the hand-off trial on its block, before and after.
 * ``runs/reset-mends.rst``: the two reset faults at the ports, their fixes and bench run, and the layout and sign-off of the first fixed RTL.
 * ``runs/release-1.2.1.rst``: the clock-tree steps that mend that layout's misses, the layout of the mended RTL, its release and record runs and the hand-off trial.
-* ``runs/router-markers.rst``: the router's own markers against the kit's deck in its drawn windows, on release 1.1 and 1.2, and the DRC draws with ``--seed``.
+* ``runs/router-markers.rst``: the router's own markers against the kit's deck in its drawn windows, on release 1.1, 1.2 and 1.2.1, and the DRC draws with ``--seed`` on release 1.2.1.
 * ``runs/clock-gating.rst``: the gating measurement on release 1.2, the target of release 1.3, the review, RTL and bench of the gates, and the clock-tree trials.

@@ -106,7 +106,7 @@ SRAM timing rests on the fakeram macros' typical-only view, so every timing figu
 | Padding | one site each side of cells with five or more signal pins | met, 19,658 cells (19,449) | `make check-layout` in release-ac7ee24 |
 | Reserved M7 tracks | zero shapes | zero shapes on 748 tracks | `make check-layout` in release-ac7ee24 |
 | Static IR drop | within 2% per rail | 1.15% on VDD, 1.44% on VSS (1.42%, 1.17%) | release-ac7ee24 |
-| DRC, LVS | clean | DRC passes on 124 of 620 windows of 10 um (42,024 markers in 15 rules that stock blocks break too are not judged); LVS traces every wire to its pins, macros as black boxes; 0 routing violations | release-ac7ee24 |
+| DRC, LVS | clean | DRC passes on 124 of 620 windows of 10 um (42,024 markers in 15 rules that stock blocks break too are not judged), and on 308 distinct windows in five draws (`--seed 1` to `4`, `runs/router-markers.rst`); LVS traces every wire to its pins, macros as black boxes; 0 routing violations | release-ac7ee24 |
 | `make signoff` from an empty build folder | release 1.2's own target: within 5 hours at a pinned thread count | not run in one piece for release 1.2.1: placement 22:13, the flow from the tree 3:04:38 and `make signoff` 28:55, 3:55:46 in all (4:57:35) | rel-ac7ee24, release-ac7ee24 |
 
 `WINDOW_DEPTH` is 32, the smallest depth allowed, because depth 64 synthesized to 91,241 cells (`runs/synth-depth.rst`).
@@ -131,15 +131,15 @@ Closed:
 * The own checks of the routed block (`make check-layout`, `make scan-sim`, `make xsim`), each shown failing on a bad input by its `-bad` target, all passing on the block of release 1.2.1, the clock-layer rule included (run release-ac7ee24).
 * The planned size, corrected to 87,000 placed cells and derived by unit (`doc/spec.rst`, Cell count); release 1.2.1's block has 81,243.
 * Release 1.2's targets from the measurement of release 1.1 (`runs/power-recovery.rst`): hold-fix cells, power at TT, placed cells and `make signoff` within 5 hours, all met.
-* The router's own markers named by net and rule and held against the kit's deck in its drawn windows (`scripts/router_markers.py`, `runs/router-markers.rst`): on release 1.1 and on release 1.2 none lies where the deck marks a rule that stock blocks don't break, so none was fixed.
+* The router's own markers named by net and rule and held against the kit's deck in its drawn windows (`scripts/router_markers.py`, `runs/router-markers.rst`): on release 1.1, 1.2 and 1.2.1 none lies where the deck marks a rule that stock blocks don't break, so none was fixed; on release 1.2.1 in the windows of five draws.
 
 Open:
 
 * Global placement alone takes over 16 minutes of CI, 12 of them in one single-threaded rebuffering pass of the timing-driven placer, and shortening it changes the placement of the routed block (`runs/ci-time.rst`).
 * `make signoff` from an empty build folder in one piece was not run for release 1.2.1: its flow ran as placement (22:13) and the flow from the tree (3:04:38, run rel-ac7ee24), then `make signoff` on the block (28:55), 3:55:46 in all at fifteen threads; the first routed ECO's held route stopped once with DRT-1231 on a new pin (4:16) and routed at the second attempt. Release 1.2's took 4:57:35 (run signoff-e105a36).
 * CI takes 22:44 on an idle machine (rehearsal ci-416d782, a fresh clone of 416d782 with an empty HOME, passed) against the aim of 20; ci-9641ebe passed in 27:34 beside the flow.
-* DRC runs on 124 of the die's 620 windows of 10 um in every run, nearly all at the same places (116 of release 1.2's 124 lie where release 1.1's did, to the nearest 10 um); the draws with `--seed 1` to `--seed 4` were stopped before they reported on release 1.2's block and did not run on release 1.2.1's, so the other windows are not judged yet, and 42,024 markers in 15 rules that stock blocks break too are left unjudged by the signoff command.
-* The router's own check reports markers that signoff's routing check does not count, on release 1.2.1's block 993 of one net alone, 47 of one trunk alone and 80 between two other nets, none between a trunk and another net (the last ECO's check in run rel-ac7ee24). They were held against the deck's drawn windows on release 1.1 and 1.2 (`runs/router-markers.rst`), where none had a marker of a rule that stock blocks don't break near it, but not on release 1.2.1, and those outside the drawn windows are not judged by the deck.
+* DRC judges 124 of the die's 620 windows of 10 um in a run. On release 1.2.1's block the draws with `--seed 1` to `--seed 4` passed beside the run without a seed, and the five judged 308 distinct windows with no marker beyond the stock rules (`runs/router-markers.rst`); the other 312 windows are not judged, and 39,260 to 42,024 markers a draw in 15 rules that stock blocks break too are left unjudged by the signoff command.
+* The router's own check reports markers that signoff's routing check does not count, on release 1.2.1's block 993 of one net alone, 47 of one trunk alone and 80 between two other nets, none between a trunk and another net (the last ECO's check in run rel-ac7ee24). In the five DRC draws' windows lie 1,005 of them, and the deck marked near 94 of those, always in a rule that stock blocks break too (`runs/router-markers.rst`); the 115 outside those windows are not judged by the deck, and the rise of the one-trunk markers from 21 in release 1.2 to 47 was not traced.
 * The held routes grow the trunk shapes by the keep-out on M4 to M7 only, so the last ECO's check still found 8 markers between a trunk and another net on release 1.2.1's block, all on M2 (end-of-line keep-out and corner spacing), and one keep-out route of 24:58 was needed.
 * The hold slack at FF is +1.9 ps, about the routed ECOs' 2 ps margin, where release 1.1 had +6.9 ps; a top whose flat timing reads hold 4 to 6 ps worse than the block alone would miss at the block's scan inputs unless it allows for it (`doc/integration.rst`).
 * Release 1.0, 1.1 and 1.2 stay recorded as made (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`); release 1.2.1 replaces them.

@@ -221,6 +221,8 @@ An access whose setup phase is sampled while ``presetn`` is asserted, or whose a
 An access whose setup phase is sampled at the first ``pclk`` edge that sees ``presetn`` high, or later, is a normal access.
 One whose setup phase is sampled at that first edge completes one cycle later than usual, in the third cycle of its access phase for a ``pclk`` register and in the seventh for a ``tclk`` register, because the internal reset still holds at the next edge.
 A ``tclk`` register access takes effect in the ``tclk`` domain at one clock edge.
+That edge comes at least three ``pclk`` cycles before the access completes, because the acknowledgment crosses back through a synchronizer and the read data is registered in the ``pclk`` half.
+A read returns the value that the register holds at that edge, even when the register changes later in the access.
 If a ``tclk`` reset begins after that edge, while the acknowledgment is still crossing back, the access may complete normally, with the value read at that edge, because the ``pclk`` half sees the reset only through a synchronizer two ``pclk`` cycles later.
 A read that fails returns zero.
 An access to a ``tclk`` register while ``tclk_rst_n`` is asserted completes with ``apb_pslverr`` within 8 ``pclk`` cycles.
